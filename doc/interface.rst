@@ -17,32 +17,32 @@ The block has the following ports. Every port is on the south edge of the
 block, in the order of section 10. Inputs are sampled and outputs change on
 the rising edge of the clock given.
 
-=================  ===  =====  =====  ==================================================
-Port               Dir  Width  Clock  Function
-=================  ===  =====  =====  ==================================================
-``clk``            in   1             Core clock, 135 MHz
-``rst_n``          in   1      async  Core reset, active low
-``rast_valid``     in   1      clk    Rasterizer link, packet valid
-``rast_ready``     out  1      clk    Rasterizer link, packet accepted
-``rast_kind``      in   2      clk    Packet kind (section 2)
-``rast_data``      in   192    clk    Packet body
-``pix_valid``      out  1      clk    Blender link, packet valid
-``pix_ready``      in   1      clk    Blender link, packet accepted
-``pix_data``       out  80     clk    Pixel pair or status packet (section 4)
-``mclk``           in   1             Memory clock, 100 MHz, asynchronous to ``clk``
-``mrst_n``         in   1      async  Memory-domain reset, active low
-``fill_req_valid`` out  1      mclk   Fill request valid
-``fill_req_ready`` in   1      mclk   Fill request accepted
-``fill_req_addr``  out  24     mclk   Line address of 256 bytes
-``fill_rsp_valid`` in   1      mclk   Fill beat valid
-``fill_rsp_ready`` out  1      mclk   Fill beat accepted
-``fill_rsp_data``  in   64     mclk   Fill beat data
-``fill_rsp_last``  in   1      mclk   Last beat of the line (beat 31)
-``scan_en``        in   1      static Scan shift enable, 0 in functional mode
-``test_mode``      in   1      static Test mode, 0 in functional mode
-``scan_in``        in   8      clk    Scan chain inputs (chain 7 on ``mclk``)
-``scan_out``       out  8      clk    Scan chain outputs (chain 7 on ``mclk``)
-=================  ===  =====  =====  ==================================================
+==================  ===  =====  ======  ==================================================
+Port                Dir  Width  Clock   Function
+==================  ===  =====  ======  ==================================================
+``clk``             in   1              Core clock, 135 MHz
+``rst_n``           in   1      async   Core reset, active low
+``rast_valid``      in   1      clk     Rasterizer link, packet valid
+``rast_ready``      out  1      clk     Rasterizer link, packet accepted
+``rast_kind``       in   2      clk     Packet kind (section 2)
+``rast_data``       in   192    clk     Packet body
+``pix_valid``       out  1      clk     Blender link, packet valid
+``pix_ready``       in   1      clk     Blender link, packet accepted
+``pix_data``        out  80     clk     Pixel pair or status packet (section 4)
+``mclk``            in   1              Memory clock, 100 MHz, asynchronous to ``clk``
+``mrst_n``          in   1      async   Memory-domain reset, active low
+``fill_req_valid``  out  1      mclk    Fill request valid
+``fill_req_ready``  in   1      mclk    Fill request accepted
+``fill_req_addr``   out  24     mclk    Line address of 256 bytes
+``fill_rsp_valid``  in   1      mclk    Fill beat valid
+``fill_rsp_ready``  out  1      mclk    Fill beat accepted
+``fill_rsp_data``   in   64     mclk    Fill beat data
+``fill_rsp_last``   in   1      mclk    Last beat of the line (beat 31)
+``scan_en``         in   1      static  Scan shift enable, 0 in functional mode
+``test_mode``       in   1      static  Test mode, 0 in functional mode
+``scan_in``         in   8      clk     Scan chain inputs (chain 7 on ``mclk``)
+``scan_out``        out  8      clk     Scan chain outputs (chain 7 on ``mclk``)
+==================  ===  =====  ======  ==================================================
 
 Every link uses a valid and ready handshake. A transfer takes place on a
 rising edge at which both valid and ready are high. Once valid is asserted,

@@ -1,0 +1,160 @@
+========================
+sloe-pxp design review
+========================
+
+The plan of sloe-pxp was reviewed against the requirements before design work,
+by reviewers who had no part in it and were given only the requirements and the
+plan. They worked concrete cases through its data flow, limits, errors, resets
+and floorplan, recomputed its budgets, and reported only faults that they could
+show with a failing case (O for ordinary operation, E for limits and errors, B
+for budgets). A second review covered the microarchitecture decided after the
+plan, with its fill owner protocol, reorder-buffer
+reservation, slot release, reset handling and B-stepping provisions (R). The
+fixes are part of the sloe-pxp specification.
+
+The following table gives each finding with its failing case, its severity,
+the fix or the reason for none, and the testbench run, flow check or protocol
+model that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 34 22
+
+   * - ID
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - A last stage that misses replays after its fill, and a younger quad that
+       hits leaves first. Holding replays back for order instead lets two pairs
+       waiting on two lines of one set block each other.
+     - Serious
+     - A reorder buffer of 16 entries, reserved in arrival order at the first
+       issue of a last stage and kept through cancels, replays and split lanes.
+       Replays are never held back for order.
+     - ``order_replay`` (last-stage miss), ``model/lookup_pipeline.m``
+   * - O2
+     - At S = 1 each pair wrote both coordinate sets through the single write
+       port of each coordinate macro. Pairs entered only every second cycle and
+       the rate halved.
+     - Serious
+     - Only the coordinate sets that the stage words use are written, and
+       register 4 only when a stage reads it.
+     - ``workload``
+   * - O3
+     - An indirect offset map and its main texture, sampled at the same
+       coordinates, fell in the same sets and evicted each other's lines in
+       each stage.
+     - Serious
+     - The set index is XORed with an offset taken from the descriptor number.
+     - ``two_textures``
+   * - O4
+     - A config packet between the two pairs of a quad hangs the link.
+     - Minor
+     - Merged with E2.
+     - ``protocol_errors``
+   * - E1
+     - The fault of O1, found independently, with the further case of a
+       cancelled last stage that returned its output credit while younger
+       results held all credits.
+     - Serious
+     - As O1. An entry is kept through cancels.
+     - ``order_replay`` (last-stage miss), ``model/lookup_pipeline.m``
+   * - E2
+     - A config write after a first pair waited for the open quad to finish,
+       while that quad's second pair queued behind the write. ``rast_ready``
+       stayed low until reset. A lone second pair had no defined outcome.
+     - Serious
+     - Config packets come only between whole quads. A protocol error drops the
+       open quad or the stray pair, sets ``LINK_ERROR`` and takes the new packet
+       as usual.
+     - ``protocol_errors``
+   * - E3
+     - A memory reset in the middle of a fill let the channel take the rest of
+       the old line as the first beats of its next line and mark a tag valid
+       over wrong texels.
+     - Serious
+     - ``mrst_n`` also resets the memory controller's fill port, and
+       ``fill_rsp_last`` marks the end of each line.
+     - ``mem_reset`` (controller model reset with the block),
+       ``model/fill_link.m``
+   * - E4
+     - The ``clk`` half of the fill channel left reset on a release synchronized
+       to ``mclk`` only. Its accept flag could leave reset a cycle before the
+       request toggle and lose a request.
+     - Minor
+     - A third synchronizer brings ``mrst_n`` into ``clk`` for that half, and
+       the fill engine sees the channel's reset only through it.
+     - ``mem_reset``, the sign-off's clock-domain crossing check
+   * - B1
+     - With macro rows stacked directly on each other, points over the macros
+       lay up to 235 um from the nearest spare cell.
+     - Serious
+     - An 80 um strip of placeable rows between rows that face away from each
+       other, and about 190 spare clusters along the band edges at a pitch of
+       150 um or less.
+     - ``scripts/check_spares``
+   * - B2
+     - The combiner band could be reached only around the edges of the core, so
+       about 235 nets, the clock tree included, detoured some 0.9 mm.
+     - Serious
+     - Strip 2 between the upper texel row and colour row B, and a register in
+       strip 2 on each signal into or out of the combiner band, with its own
+       pipeline cycle.
+     - Global-route congestion map, placed timing of the transport paths
+   * - B3
+     - The bands of the plan added up to 1,299 um, which gave a core of 1.92 : 1
+       at 63 % utilization.
+     - Minor
+     - Each band has its y range on the reference core of 2,490 x 1,560 um.
+     - ``scripts/check_floorplan`` (aspect, utilization)
+   * - B4
+     - ``mclk`` was placed about 650 um west of the fill pins.
+     - Minor
+     - ``mclk`` and ``mrst_n`` are placed with the fill request and fill return
+       pins.
+     - ``scripts/check_floorplan`` (pin order)
+   * - R1
+     - Three pairs, each needing several lines of the same sets, have their
+       fills served in request order and evict each other's lines before they
+       replay. None of them ever completes.
+     - Serious
+     - Fill owner protocol. Only the owner causes fills, it takes its lanes one
+       at a time and keeps those completed, and ownership passes in
+       round-robin order.
+     - ``order_replay`` (three-pair livelock), ``model/lookup_pipeline.m``
+   * - R2
+     - A slot released when its last stages first issued could be given to a
+       new quad whose rasterized colour overwrote register 4 before a replayed
+       last stage of the old quad had read it.
+     - Serious
+     - A slot is released only after both pairs' last stages have completed in
+       both lanes and passed C1.
+     - ``order_replay`` (16 busy slots, register 4)
+   * - R3
+     - The asynchronous assertion of one reset changed the outputs of the fill
+       engine or the channel's ``clk`` half between edges, while the other
+       side, on the same clock and out of reset, was sampling them.
+     - Serious
+     - The flops that drive signals between the engine and the channel are
+       cleared synchronously by both resets, and these signals change only on a
+       ``clk`` edge.
+     - ``core_reset``, ``mem_reset``, ``model/fill_link.m``
+   * - R4
+     - The timing sign-off of A does not cover the paths that the B changes
+       activate. With the rounding input tied low its carry path is untimed, and
+       the range flag nets end at no flop.
+     - Serious
+     - The B paths are timed before A tapes out, with the rounding input
+       analysed at 0 and at 1 and the range flag nets constrained as flop
+       inputs, and both ECOs are routed and timed on the A database.
+     - B-stepping sign-off, not yet run
+   * - R5
+     - When half of a quad replays a stage that the other half has completed, a
+       written flag set by that other half makes the replay read the slot's
+       stale colour word in place of ``INIT[r]``.
+     - Serious
+     - The initial-value rule is decided from the stage words alone. Stage n
+       reads ``INIT[r]`` unless a stage before n has DEST = r.
+     - ``order_replay`` (half-quad replay with ``INIT``)

@@ -1,0 +1,576 @@
+========================
+sloe-pxp specification
+========================
+
+1 Design
+========
+
+sloe-pxp is the pixel combiner and texture unit of a handheld console graphics
+chip. It takes pixel pairs from the rasterizer, runs every quad through up to
+sixteen configured stages, and sends finished pixel pairs to the blender. In
+each stage a pixel samples a bilinear-filtered texel through a 4 KB texel cache
+and combines it with its colour registers as d + lerp(a, b, c), with bias,
+scale and clamp, on signed 11-bit channels. The block is built flat, as one
+level named ``sloe_pxp``, in IHP SG13G2 with the kit's standard cells and SRAM
+macros. Its ports, packets, registers and arithmetic are given in the sloe-pxp
+interface.
+
+Two pixel lanes run side by side (``LANES`` = 2). Lane 0 takes pixel 0 of each
+pair and lane 1 pixel 1. Sixteen quads are held in flight, one per slot, which
+makes 32 pair contexts. The scheduler issues one pair stage per ``clk`` cycle,
+so the peak rate is two pixel stages per cycle and a quad of S stages holds the
+combiner for 2S cycles. A pair recirculates from the combiner back to the pick
+for each of its stages, and the other contexts in flight fill the pipeline in
+the meantime. The workload run of the testbench measures the rate as the lowest
+steady rate over S = 1, 2 and 8, with a warm cache and ``pix_ready`` held high.
+It must be at least 1.9 pixel stages per cycle.
+
+2 Units
+=======
+
+The following table lists the units in the order in which a pixel pair passes
+them. The units from texture address to filter sit under ``texture_unit``.
+
+=================  ===============================================================  ==============================  ==========================================
+Unit               Function                                                         Storage                         Module
+=================  ===============================================================  ==============================  ==========================================
+Input unit         Skid buffer, quad assembly, protocol errors, slot allocation,    Flops                           ``input_unit``
+                   coordinate and register 4 writes, config packet decode and wait
+Configuration      Registers of the interface, ``CACHE_CTRL`` pulse, ``STATUS``     Flops                           ``config_regs``
+Scheduler          Scoreboard of 32 contexts, one-cycle pick, issue spacing,        Flops                           ``scheduler``
+                   park and wake, reorder reservations, slot release
+Coordinate file    Coordinate sets of every pixel                                   2 two-port macros               ``coordinate_file``
+Texture address    Indirect offset, range flag, wrap or clamp, footprint, line      Indirect offsets in flops       ``texture_address`` (one per lane)
+                   addresses, set index
+Texel cache        Tags and compares, lookup control, fill owner, bank port         8 single-port macros, tags in   ``texel_cache``, ``texel_tags``
+                                                                                    flops
+Fill engine        Line request, holding buffer, bank writes, pick hold, wake       Flops                           ``fill_engine``
+Fill channel       Request toggle to ``mclk``, 8-entry FIFO back to ``clk``         Flops                           ``fill_channel``
+Filter             Read capture, RGB565 conversion, swizzle, bilinear blend         Flops                           ``texel_filter`` (one per lane)
+Colour file        Colour registers r0 to r3 and the rasterized colour of every     6 two-port macros               ``color_file``
+                   pixel
+Combiner           Operand select, d + lerp(a, b, c), bias, scale, clamp            Flops                           ``combiner``
+Output unit        Reorder buffer of 16 entries, status packets, skid buffer        Flops                           ``output_unit``
+=================  ===============================================================  ==============================  ==========================================
+
+SRAMs, clock gates, synchronizers and kept tie cells are instantiated only
+through their wrappers: ``ram_1p_256x32``, ``ram_2p_256x32``, ``clock_gate``,
+``sync_bit``, ``reset_sync``, ``tie_low`` and ``tie_high``.
+
+3 Pipeline
+==========
+
+3.1 Cycle table
+---------------
+
+A pair stage is counted in cycles from its pick. The fetch (F0) is the cycle
+whose closing edge clocks the bank addresses into the texel macros, and C0 is
+the cycle that drives the colour-file read address. The following table gives
+the work of each cycle.
+
+=====  ====  ================  ==============================================================================
+Cycle  Also  Unit              Work
+=====  ====  ================  ==============================================================================
+P0           Scheduler         Pick of one ready context, coordinate-file read address
+P1           Coordinate file   Macros read, data captured with no logic ahead of the flops
+P2           Texture address   Indirect offset products
+P3           Texture address   Offset sums, range flag, wrap or clamp, tile coordinates, set index
+P4           Texel cache       Line addresses, eight tag compares, bank address registers, lookup result
+P5     F0    Texel cache       Banks read. The scheduler sees the lookup result (``lk_*``)
+P6     F1    Filter            Read data captured with no logic ahead of the flops
+P7     F2    Filter            RGB565 conversion, bank swizzle, horizontal blend
+P8     F3    Filter            Vertical blend, texel registered
+P8     C0    Colour file       Read address of both copies
+P9     C1    Combiner          Colour data captured, texel captured in a transport register in strip 2
+P10    C2    Combiner          Operand select, initial values
+P11    C3    Combiner          Multiply
+P12    C4    Combiner          Add d and the lerp sum with ``ROUND``, bias, scale, clamp
+P13    C5    Colour file       Write of DEST, result into a transport register
+P14          Output unit       Reorder-buffer entry written
+P15          Output unit       Head entry moved to the output register
+=====  ====  ================  ==============================================================================
+
+A result leaves the reorder buffer at the end of P15 at the earliest, and its
+entry is free again from P16.
+
+3.2 Architectural timings
+-------------------------
+
+Three timings are fixed by the architecture. Each is checked by an assertion in
+the RTL, because the testbench does not reach inside the design. The following
+table gives how each is met and where it is checked.
+
+=================================  ===============================================================  ============================================
+Timing                             How it is met                                                    Assertion
+=================================  ===============================================================  ============================================
+One-cycle pick                     Scoreboard state, pick and coordinate-file read address are      In ``scheduler``, the coordinate read enable
+                                   one path in P0, with no flop between                             and address equal, in every cycle, the pick
+                                                                                                    of that cycle's scoreboard state
+Register turnaround of 6 cycles    A stage reads in C0 and writes in C5, and a read in C6 sees the  In ``scheduler``, no context is issued less
+                                   write. A context is issued again no earlier than 6 cycles after  than 6 cycles after its previous issue. In
+                                   its previous issue, or 8 cycles when the next stage has          ``combiner`` and ``color_file``, no colour
+                                   MATRIX != 0, so that the KEEP texel written at the end of P9     read addresses a word whose write is still
+                                   is seen in P2 of the next issue                                  pending in C1 to C5
+Texel hit within 8 cycles of F0    The texel is registered at the end of F3 (P8) and consumed in    In ``texture_unit``, ``tex_valid`` follows
+                                   C2 (P10), which is F0 + 5                                        the F0 bank read of its issue by a fixed
+                                                                                                    count of at most 8. In ``combiner``, the
+                                                                                                    texel arrives in P9 with its own issue
+=================================  ===============================================================  ============================================
+
+4 Memories
+==========
+
+4.1 Macros and word maps
+------------------------
+
+All sixteen macros are the kit's. In each wrapper the macro instance is named
+``u_ram``, ``*_DLY`` is tied to 1, the BIST pins are tied inactive, and both
+clock pins are on ``clk``. The following table gives each group.
+
+===============  ===================================  =====  ==================================  ==========
+Group            Macro                                Count  Wrapper instances                   Words used
+===============  ===================================  =====  ==================================  ==========
+Texel banks      ``RM_IHPSG13_1P_256x32_c2_bm_bist``  8      ``u_texel_bank_l<L>_b<B>``          256
+Colour file      ``RM_IHPSG13_2P_256x32_c2_bm_bist``  6      ``u_color_a0`` to ``u_color_a2``,   160
+                                                             ``u_color_b0`` to ``u_color_b2``
+Coordinate file  ``RM_IHPSG13_2P_256x32_c2_bm_bist``  2      ``u_coord_l0``, ``u_coord_l1``      64
+===============  ===================================  =====  ==================================  ==========
+
+The following table gives the word layout and address of each group. In the
+texel banks, x is the word column of a texel in its tile (u mod 8 for RGBA8,
+(u mod 16) / 2 for RGB565), and texel (u, v) lies in bank B = {v[0], x[0]} of
+lane L.
+
+===============  ==========================================================================  ============================
+Group            Word                                                                        Address
+===============  ==========================================================================  ============================
+Texel banks      One RGBA8 texel, or two RGB565 texels (u even in bits 15:0, u odd in        {set[3:0], v[2:1], x[2:1]}
+                 bits 31:16)
+Colour file      One register of one pair in 96 bits over the three macros of a copy, macro  {slot[3:0], pair, reg[2:0]}
+                 i holding bits 32i + 31 to 32i. Lane 0 is in bits 43:0 and lane 1 in bits
+                 87:44. Bits 95:88 are unused
+Coordinate file  One coordinate set of one lane (s in bits 15:0, t in bits 31:16), lane 0    {00, slot[3:0], pair, set}
+                 in ``u_coord_l0`` and lane 1 in ``u_coord_l1``
+===============  ==========================================================================  ============================
+
+Colour registers 0 to 3 are r0 to r3, and register 4 holds the rasterized
+colour. Channel order within a lane is that of a colour value in sloe-pxp
+interface, section 3.1.
+
+4.2 Port use
+------------
+
+The following table gives the use of each port.
+
+===============  ================================================================  ================================================================
+Group            Read                                                              Write
+===============  ================================================================  ================================================================
+Texel banks      Single port. Lookup read in F0                                    Fill write in an F0 slot that a held pick leaves empty
+Colour file      Port A in C0. Copy A reads REG_X, copy B reads REG_Y              Port B of both copies. Write-back in C5, with priority over the
+                                                                                   input unit's register 4 writes
+Coordinate file  Port A, address in P0                                             Port B, from the input unit
+===============  ================================================================  ================================================================
+
+Only the coordinate sets that the stage words use are written, and register 4
+only when a stage reads it. A pair of S stages therefore writes at most S
+coordinate words and at most S colour words (S - 1 write-backs and register 4).
+Both write ports therefore keep up with one pair stage per cycle at any S.
+
+The kit's two-port macro does not resolve a read and a write of one word in one
+cycle. The design never issues them, for these reasons:
+
+* A colour read in cycle t belongs to an issue in t - 8 and a write-back in
+  cycle t to an issue in t - 13. Because one context is not issued twice
+  within six cycles, the two belong to different contexts, which own different
+  words.
+* Coordinate words and register 4 of a slot are written only after the slot is
+  released (section 8), when the quad before has made its last read, and
+  before the new quad's contexts become eligible.
+
+5 Texel cache
+=============
+
+5.1 Sets, tags and banks
+------------------------
+
+The cache holds 16 lines of 256 bytes, direct-mapped. A line is one tile of
+8 x 8 RGBA8 texels or 16 x 8 RGB565 texels, as defined in sloe-pxp interface,
+section 5.1. The set index of tile (tx, ty) of descriptor TEX is
+
+    {ty[1:0], tx[1:0]} XOR {TEX[2:1], TEX[0], 0},
+
+taken after wrap or clamp. The four tiles of one footprint always fall in four
+different sets, and a tile of one descriptor and the tile at the same tile
+coordinates of another descriptor fall in different sets. Two footprints at the
+same tile coordinates can still share a set when their descriptor numbers
+differ in bit 1 and agree in bit 0 and both footprints span two tile rows.
+
+Because the set index does not come from the line address, each tag holds the
+full 24-bit line address and a valid bit. The 16 tags are flops. Each lane
+compares its four tiles in P4, eight compares in all. The four texels of a
+footprint lie in four different banks (section 4.1), and each lane reads them
+in one cycle from its own copy of the banks.
+
+5.2 Lookup, miss and the fill owner
+-----------------------------------
+
+A lane hits when all the tiles of its footprint hit, and the issued lanes that
+hit complete the stage. A context that misses follows these rules:
+
+1. If no context owns the fill engine, the context becomes the owner. Otherwise
+   it sets its want bit. Either way the whole issue is cancelled and the context
+   parks until the next wake, except that an owner issuing a single lane that
+   hits completes that lane.
+2. Only the owner causes fills, one at a time. The engine requests the owner's
+   first missing line, in lane order and then tile order.
+3. The owner issues one lane at a time, its lowest lane not yet done, and keeps
+   the lanes it has completed. A cancelled context that is not the owner keeps
+   no lane.
+4. When a fill completes, ``wake`` pulses and all parked contexts, the owner
+   included, become eligible again.
+5. The owner gives up ownership when all lanes of its stage are done. The next
+   owner is the next context in round-robin order whose want bit is set. A want
+   bit clears when its context completes the stage.
+
+These rules let each pair complete. While a context owns the engine, no line
+is replaced except by its own fills. One lane needs at most four lines, all in
+different sets, and without a reset the owner's lane therefore completes within
+four fills and its stage within eight. The two lanes of a pair can need two lines of one set,
+which is why the owner takes them one at a time. Round-robin order then hands
+ownership to each waiting context in turn. A context that is not the owner
+completes on any replay in which both its lanes hit. The protocol is
+model-checked as described in Protocol models.
+
+5.3 Fill writes
+---------------
+
+A fill writes its line into all eight banks, with the same address and word in
+both lanes' copies, in 16 write cycles of four words. Beat k holds words 2k and
+2k + 1, both in row floor(k / 4). A write cycle pairs a beat k of an even row
+with beat k + 4 of the next row, which reaches the four banks at one address.
+The engine keeps a holding buffer of four beats for this.
+
+Each write cycle takes the bank slot of one pick. The engine raises
+``pick_hold``, the scheduler issues nothing in that cycle, and the banks are
+written in the F0 slot that the held pick leaves empty. The valid bit of the
+set is cleared at the start of the fill, by the first held pick at the latest,
+so every lookup that hit the old line reads the banks before the first write.
+The tag is written valid after the sixteenth write cycle, and then ``wake``
+pulses. No lookup reads part of a line.
+
+5.4 Replay
+----------
+
+A cancelled issue writes nothing. The lookup result reaches the scheduler in P5,
+before the write-back in C5, and the colour and reorder-buffer writes of the
+cancelled lanes are dropped. The stage replays later from P0 and recomputes its
+texel, operands and result. Each lane writes only its own bits of a colour word,
+so a split pair gives the same registers as a pair whose lanes completed
+together.
+
+Whether a stage reads a colour register or its initial value is decided from
+the stage words alone. Stage n reads ``INIT[r]`` unless a stage before n has
+DEST = r. No written flag is kept per quad, pair or lane. A pair or lane that
+replays while the rest of its quad has moved on thus reads the same values as
+one that never missed.
+
+6 Fill channel
+==============
+
+The fill channel belongs to the memory reset. It has a ``clk`` half and an
+``mclk`` half.
+
+A request crosses to ``mclk`` as a toggle. The ``clk`` half holds the line
+address in a register, flips its request toggle, and keeps the address
+unchanged until the acknowledge toggle returns. The ``mclk`` half sees the
+toggle through ``sync_bit``, drives ``fill_req_valid`` and ``fill_req_addr``
+from its own registers until ``fill_req_ready``, and flips the acknowledge
+toggle. The address bits need no synchronizer because they are stable for the
+whole round trip.
+
+Beats cross back through an 8-entry FIFO of flops, each entry holding 64 data
+bits and the last flag. It is written on ``mclk`` and read on ``clk``, with
+Gray-coded pointers that cross through ``sync_bit``. ``fill_rsp_ready`` is high
+only while the FIFO has a free entry.
+
+The engine runs on ``core_rst_n`` and the channel's ``clk`` half on
+``mem_rst_n_clk``. The flops that drive signals between the two are cleared
+synchronously by both resets, not asynchronously, and these signals change only
+on a ``clk`` edge. An asynchronous assertion of either reset therefore cannot
+change an input of the other side between edges.
+
+The effects of each reset alone are given in sloe-pxp interface, section 7.
+Inside the block they come about as follows. A core reset clears the engine.
+The channel's ``clk`` half, which stays out of reset, marks the line in flight
+for dropping, takes and drops its beats up to the one with the last flag, and
+forwards no new request before that beat. A memory reset clears both halves of
+the channel and the FIFO. The engine sees it as a synchronous clear and abandons
+the fill, the requested line's tag stays invalid, and ``wake`` pulses once the
+channel can take a request again. The waiting contexts then replay, miss, and
+the owner requests the line again.
+
+7 Configuration and status
+==========================
+
+The configuration unit holds the registers of sloe-pxp interface, section 3, in
+flops and drives them to the units as wide buses. Because the pipeline reads
+them directly, a config write waits in the input unit until all quads ahead of
+it have finished their last stage, and only then updates its register. A write to
+``CACHE_CTRL`` gives a one-cycle ``cache_invalidate`` pulse after the same wait,
+which clears all valid bits. No quad is in flight then, and hence no fill.
+
+A config read does not wait for the drain. Its value is taken when the packet
+is decoded, after all earlier writes have taken effect. Its status packet
+reserves a reorder-buffer entry in the same order as the last stages of pairs
+(section 8) and leaves after all pixel pairs ahead of it.
+
+8 Output unit
+=============
+
+The output unit holds a reorder buffer of 16 entries, one per pixel pair or
+status packet, and a skid buffer to the blender link. A pair reserves its entry
+at the first issue of its last stage. Reservations are made in arrival order.
+A pair may issue its last stage for the first time only when all older pairs
+and status packets have reserved and an entry is free. The entry is kept
+through cancels, replays and split lanes, and it is written one lane at a time
+in P14. The head entry leaves only when both lanes are written. Replays are
+not held back for order, and a last stage that misses delays only the entries
+behind it.
+
+Sixteen entries sustain one last stage per cycle. Without a miss, and with
+``pix_ready`` high, an entry is held for the 16 cycles from its reservation in
+P0 to P15, and at most one last stage is picked per cycle. When ``pix_ready``
+is low, the buffer fills, last stages wait for entries, slots stay busy and the
+input unit lowers ``rast_ready``.
+
+A slot is released only after both pairs of its quad have completed their last
+stage in both lanes and passed C1, the last read of their colour words.
+Released slots are allocated again in circular order, which also gives the
+scheduler the age order of its oldest-first pick.
+
+9 Clocks, resets and modes
+==========================
+
+9.1 Clocks and crossings
+------------------------
+
+The core clock ``clk`` runs at 135 MHz (7.407 ns), five times the board's 27 MHz
+video reference. The memory clock ``mclk`` runs at 100 MHz and is asynchronous
+to it. The only logic on ``mclk`` is the ``mclk`` half of the fill channel and
+its reset synchronizer. Signals cross between the clocks only as the request
+and acknowledge toggles, the FIFO's Gray-coded pointers and the memory reset,
+each through a synchronizer, and as the held address and FIFO entries, which are
+stable while they are read.
+
+9.2 Resets
+----------
+
+Each reset pin has a ``reset_sync`` in each clock that it reaches, with
+asynchronous assertion and release synchronized to that clock. The following
+table gives the synchronized resets and what they clear.
+
+=================  ==========  =======  ====================================================================
+Reset              Pin         Clock    Clears
+=================  ==========  =======  ====================================================================
+``core_rst_n``     ``rst_n``   clk      Input unit, configuration, scheduler, texture address, tags, owner
+                                        and want bits, fill engine, filters, combiner, output unit
+``mem_rst_n``      ``mrst_n``  mclk     Channel ``mclk`` half and the FIFO's write side
+``mem_rst_n_clk``  ``mrst_n``  clk      Channel ``clk`` half and the FIFO's read side
+=================  ==========  =======  ====================================================================
+
+No port accepts a transfer while the logic behind it is in reset. The
+synchronous clears at the boundary between the fill engine and the channel are
+given in section 6.
+
+9.3 Modes and clock gating
+--------------------------
+
+The following table gives the clock periods and test inputs of the two modes.
+The ``func`` periods are 135 MHz and 100 MHz, and both clocks shift at 25 MHz.
+
+=======  ===============  ===============  ===========  =============
+Mode     ``clk``          ``mclk``         ``scan_en``  ``test_mode``
+=======  ===============  ===============  ===========  =============
+func     7.407 ns         10.0 ns          0            0
+shift    40 ns            40 ns            1            1
+=======  ===============  ===============  ===========  =============
+
+In test mode the reset synchronizers are bypassed, so scan controls the resets
+from the pins. Clock gates are ``clock_gate`` instances around
+``sg13g2_slgcp_1``, with ``scan_en`` on the test enable, and all gates are open
+during shift. They are instantiated in the RTL, and synthesis and the final
+netlist carry the same gates. The gated groups are:
+
+* the configuration registers,
+* each lane's texture address, filter and combiner pipeline registers,
+* the indirect offset registers,
+* the tags.
+
+9.4 Scan
+--------
+
+All flops are scan flops. The RTL declares the scan ports and ties
+``scan_out`` low, and the flow replaces the flops and stitches eight chains by
+placement. Chains 0 to 6 hold the ``clk`` flops and chain 7 the ``mclk`` flops,
+so no chain mixes clocks and no lockup latch is needed. No chain ends on the
+first flop of a synchronizer. The spare flops are on core chains from the
+start.
+
+10 Floorplan
+============
+
+10.1 Bands
+----------
+
+The core is built in bands from south to north, following the data flow. The
+following table gives the bands of the reference core of 2,490 x 1,560 um.
+
+================  ================  =======================================================================================
+Band              y (um)            Contents
+================  ================  =======================================================================================
+South band        0 to 360          Port registers, input unit, output unit, scheduler, configuration, fill channel
+Coordinate row    360 to 497        Two coordinate macros, R0, centred with a 60 um channel, texture address units at both ends
+Strip 1           497 to 577        Bank address registers, spare cells, jogs
+Lower texel row   577 to 696        Banks 2 and 3 of each lane, MX, lane 0 west and lane 1 east
+Filter band       696 to 846        Filters, bank capture flops, tags and fill write path in the centre channel
+Upper texel row   846 to 965        Banks 0 and 1 of each lane, R0
+Strip 2           965 to 1,045      Transport registers into and out of the combiner band, spare cells, jogs
+Colour row B      1,045 to 1,182    Colour file copy B, three macros, MX, 60 um channels
+Combiner band     1,182 to 1,383    Both combiners, colour capture flops, write-back
+Colour row A      1,383 to 1,520    Colour file copy A, three macros, R0
+================  ================  =======================================================================================
+
+When the core is sized from the synthesized count (section 12), the bands keep
+their order, macro rows, strips and channels, and the logic bands take up the
+change.
+
+10.2 Macros and channels
+------------------------
+
+The signal pins of the kit's macros all lie on the lower long edge, in Metal2.
+A row in R0 faces south and a row in MX faces north, and each macro row faces
+the logic band that it serves. Macros block Metal1 to Metal4 and Metal5 runs
+horizontally, so signals cross a macro row only through its channels. Each
+lane's four banks form two rows of two macros with a 40 um channel, and the
+centre channel between the lanes is about 600 um wide. The colour rows are
+2,229 um wide and leave about 130 um at each end. Halos are at least 20 um.
+
+No two macro rows touch. Where two rows face away from each other, an 80 um
+strip of placeable rows lies between them. Wires jog there to the next row's
+channels, and its spare cells reach the points over both rows. Colour row A
+lies 40 um below the north edge to give each macro row standard-cell rows on
+both long sides. All signals into or out of the combiner band pass a register
+in strip 2.
+
+All ports are on the south edge, in the order given in sloe-pxp interface,
+section 10. The fill ports, ``mclk`` and ``mrst_n`` are at the east end, so
+the fill channel sits in the south-east corner. Port registers are placed
+within 50 um of their pins.
+
+10.3 Power and clock trees
+--------------------------
+
+The following table gives the layers of the power grid. Signals use Metal1 to
+Metal5. Static IR drop is within 3 % on each rail.
+
+==========  ==========  ===============================================================
+Layer       Direction   Use
+==========  ==========  ===============================================================
+Metal1      Horizontal  Standard-cell rails
+Metal5      Horizontal  Stripes over the macros, crossing their Metal4 supply pins
+TopMetal1   Vertical    Stripes over the whole core
+TopMetal2   Horizontal  Stripes over the whole core
+==========  ==========  ===============================================================
+
+The ``clk`` tree is built from the south edge with clusters of at most 8,
+because the kit's fanout limit of 8 applies to clocks too, and the macros'
+clock pins are on the register tree. The ``mclk`` tree is a small one in the
+south-east corner.
+
+10.4 Spare cells
+----------------
+
+Spare cells are placed in about 190 clusters along the band edges, at a pitch
+of 150 um or less. A cluster holds one each of NAND2, NOR2, inverter,
+multiplexer, XOR2, AOI21, OAI21, tie-high, tie-low and scan flop. Combinational
+spares have their inputs tied and are kept through all steps of the flow. The
+spare flops are on a ``clk`` leaf and a core scan chain. Spare cells take at
+least 3 % of the cell area, and every point of the core, including points over
+macros, lies within 150 um of each spare type.
+
+11 Size
+=======
+
+The planned estimate is about 32,000 instances, about 10,000 of them flip-flops,
+with ``LANES`` = 2. It is an estimate of the plan and will be replaced here by
+the synthesized count, from which the core of section 12 is sized again.
+
+12 Derived sizes and margins
+============================
+
+The following table derives the main sizes and margins. Rows marked as
+estimates rest on the planned cell area of section 11. The macro sizes come
+from the kit's LEF and the SRAM access time from the kit's slow-corner Liberty.
+
+==============================  ========================================================  ==========================
+Quantity                        Derivation                                                Value
+==============================  ========================================================  ==========================
+Single-port macros              8 x 416.64 x 118.78 um                                    0.396 mm2
+Two-port macros                 8 x 702.83 x 136.97 um                                    0.770 mm2
+All macros                      Sum                                                       1.17 mm2
+Standard cells (estimate)       10,000 scan flops (0.63 mm2), logic, hold buffers on      0.85 mm2
+                                macro inputs, spare cells
+Core area (estimate)            (0.85 + 1.17) / 0.52                                      3.88 mm2
+Outline                         1.6 : 1 on the core area                                  2,490 x 1,560 um (1.596)
+Pin pitch                       2,490 um / 393 pins                                       6.3 um, 13 tracks of 0.48 um
+Spare cluster                   40.8 um of row (with ``sg13g2_sdfrbp_1``) x 3.78 um       154 um2
+Spare share (estimate)          190 x 154 um2 / 0.85 mm2                                  3.4 %
+Spare pitch (estimate)          Square root of 3.88 mm2 / 190                             143 um
+``clk`` path budget             (7.407 - 0.22) ns / 1.05 derate                           6.84 ns
+``mclk`` path budget            (10.0 - 0.3) ns / 1.05 derate                             9.24 ns
+SRAM read access                Slow corner, 5.13 to 5.44 ns over the Liberty tables      About 5.2 ns
+Margin after SRAM read          6.84 ns - 1.05 x 5.2 ns                                   1.4 ns
+Rasterizer port, inside         (7.407 - 0.22 - 3.0) ns / 1.05                            3.99 ns
+Blender port, inside            (7.407 - 0.22 - 3.3) ns / 1.05                            3.70 ns
+Fill port, inside               (10.0 - 0.3 - 5.0) ns / 1.05                              4.48 ns
+Reorder buffer                  16 cycles from pick to free x 1 last stage per cycle      16 entries
+==============================  ========================================================  ==========================
+
+The margin after an SRAM read holds only a flop's setup and a short wire, which
+is why macro read data goes straight into a flop and macro inputs come straight
+from flops.
+
+13 B-stepping provisions
+========================
+
+The B stepping adds two changes as metal-only ECOs on the routed A database:
+the lerp rounds half up, and ``STATUS.RANGE`` becomes a sticky flag of indirect
+offsets that leave their texture. The A design carries what they need. The
+following table gives each provision.
+
+==================  ====================================================================  ======================================================
+Provision           In A                                                                  In B
+==================  ====================================================================  ======================================================
+Rounding input      ``ROUND`` at bit 7 of the lerp sum, driven by the kept ``tie_low``    Moved to a spare tie-high
+                    instance ``u_round_tie`` in the combiner
+Range flag nets     ``range_flag_l0`` and ``range_flag_l1``, kept, high for a lookup of   Set the sticky flag
+                    an indirect stage whose offset coordinate lies outside its texture
+                    before wrap or clamp. They drive nothing
+STATUS bit 1        Driven by the kept ``tie_low`` instance ``u_range_status_tie`` in     Driven by a spare flop that holds the sticky flag
+                    the configuration unit
+Spare cells         Clusters of section 10.4, spare flops on a clock leaf and a scan      Used by both changes
+                    chain
+==================  ====================================================================  ======================================================
+
+Each change uses at most 30 gates, all of them spare cells. No cell is added or
+moved, and the clock tree is frozen. Only metal and via layers differ, and an
+XOR of all other layers between the A and B GDS must come back empty. The changes are an
+RTL patch in ``eco/``, which make applies to a copy, and a script on the A
+database that is proved equivalent to the patched RTL. The B stepping is signed
+off by its own configuration (``sloe_pxp_b``) with the same limits and a
+``[frozen]`` table.
+
+The paths that the changes activate are timed before A tapes out, because A's
+own sign-off does not see them. The rounding input is analysed at 0 and at 1,
+the range flag nets are constrained as flop inputs, and both ECOs are routed and
+timed on the A database.
