@@ -229,8 +229,10 @@ hit complete the stage. A context that misses follows these rules:
 4. When a fill completes, ``wake`` pulses and all parked contexts, the owner
    included, become eligible again.
 5. The owner gives up ownership when all lanes of its stage are done. The next
-   owner is the next context in round-robin order whose want bit is set. A want
-   bit clears when its context completes the stage.
+   owner is the next context in round-robin order whose want bit is set, and
+   ``wake`` pulses at the handover, because the new owner may be parked with
+   no fill of its own in flight. A want bit clears when its context completes
+   the stage.
 
 These rules let each pair complete. While a context owns the engine, no line
 is replaced except by its own fills. One lane needs at most four lines, all in
