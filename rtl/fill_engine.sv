@@ -1,0 +1,222 @@
+// ----------------------------------------------------------------------------
+// fill_engine.sv   Line fill into the eight texel banks
+// ----------------------------------------------------------------------------
+
+module fill_engine (
+    input                   clk,
+    input                   core_rst_n,
+    input                   mem_rst_n_clk,
+
+    // Start from the owner logic
+    input                   start_valid,
+    input  [23:0]           start_line,
+    input  [3:0]            start_set,
+    output                  idle,
+
+    // Pipeline slots, a bubble in each stage
+    input                   bubble_p1,
+    input                   bubble_p2,
+    input                   bubble_p3,
+    input                   bubble_p4,
+    output logic            pick_hold,
+
+    // Bank writes
+    output                  write_issue,
+    output [7:0]            write_addr,
+    output logic [127:0]    write_data,
+
+    // Tag and wake
+    output                  tag_finish,
+    output [3:0]            tag_set,
+    output                  wake,
+
+    // Fill channel
+    output logic            req_valid,
+    output logic [23:0]     req_addr,
+    input                   req_ready,
+    input  [3:0]            avail,
+    input  [63:0]           head_data,
+    input                   head_last,
+    output                  pop
+);
+
+    // Every flop here is cleared synchronously, so the channel sees the
+    // request and the pop change only on clock edges.
+
+    localparam logic [2:0] IDLE    = 3'd0;
+    localparam logic [2:0] REQUEST = 3'd1;
+    localparam logic [2:0] RECEIVE = 3'd2;
+    localparam logic [2:0] COMMIT  = 3'd3;
+    localparam logic [2:0] ABANDON = 3'd4;
+
+    logic [2:0]  state;
+    logic [3:0]  set;
+    logic [4:0]  beat;
+    logic [3:0]  held;
+    logic [63:0] holding [4];
+    logic        pending;
+    logic [3:0]  pending_word;
+    logic [4:0]  writes;
+
+    logic        mem_lost;
+    logic        odd_row;
+    logic [1:0]  column;
+    logic        take_even;
+    logic        take_odd;
+
+    assign mem_lost = !mem_rst_n_clk;
+    assign odd_row  = beat[2];
+    assign column   = beat[1:0];
+
+    // ========================================================================
+    // Beat intake
+    // ========================================================================
+
+    // Rows v and v+1 of one line pair up: even-row beats wait in the holding
+    // buffer, and each odd-row beat completes one write of four words.
+    assign take_even = !odd_row && !held[column];
+    assign take_odd  = odd_row && held[column] && !pending;
+    assign pop       = state == RECEIVE && avail != 4'd0 && (take_even || take_odd);
+
+    assign write_issue = state == RECEIVE && pending && bubble_p4;
+    assign write_addr  = {set, pending_word};
+    assign idle        = state == IDLE;
+    assign tag_finish  = state == COMMIT;
+    assign tag_set     = set;
+    assign wake        = state == COMMIT || (state == ABANDON && req_ready);
+
+    always_ff @(posedge clk) begin
+        if (!core_rst_n) begin
+            state     <= IDLE;
+            set       <= '0;
+            req_valid <= 1'b0;
+            req_addr  <= '0;
+            beat      <= '0;
+            held      <= '0;
+            pending   <= 1'b0;
+            writes    <= '0;
+        end else begin
+            case (state)
+                IDLE: begin
+                    if (start_valid) begin
+                        state     <= REQUEST;
+                        set       <= start_set;
+                        req_valid <= 1'b1;
+                        req_addr  <= start_line;
+                    end
+                end
+                REQUEST: begin
+                    if (req_ready && !mem_lost) begin
+                        state     <= RECEIVE;
+                        req_valid <= 1'b0;
+                        beat      <= '0;
+                        held      <= '0;
+                        pending   <= 1'b0;
+                        writes    <= '0;
+                    end
+                end
+                RECEIVE: begin
+                    if (mem_lost) begin
+                        state   <= ABANDON;
+                        pending <= 1'b0;
+                    end else begin
+                        if (pop) begin
+                            beat         <= beat + 5'd1;
+                            held[column] <= !odd_row;
+                        end
+                        if (pop && odd_row) begin
+                            pending <= 1'b1;
+                        end else if (write_issue) begin
+                            pending <= 1'b0;
+                        end
+                        if (write_issue) begin
+                            writes <= writes + 5'd1;
+                            if (writes == 5'd15) begin
+                                state <= COMMIT;
+                            end
+                        end
+                    end
+                end
+                COMMIT: begin
+                    state <= IDLE;
+                end
+                ABANDON: begin
+                    if (req_ready) begin
+                        state <= IDLE;
+                    end
+                end
+                default: begin
+                    state <= IDLE;
+                end
+            endcase
+        end
+    end
+
+    // ========================================================================
+    // Holding buffer and write data
+    // ========================================================================
+
+    always_ff @(posedge clk) begin
+        if (pop && !odd_row) begin
+            holding[column] <= head_data;
+        end
+    end
+
+    // Banks 0 to 3 are {v[0], x[0]}: the held beat is row v, the new one v+1
+    always_ff @(posedge clk) begin
+        if (pop && odd_row) begin
+            write_data   <= {head_data, holding[column]};
+            pending_word <= {beat[4:3], column};
+        end
+    end
+
+    // ========================================================================
+    // Bank slots
+    // ========================================================================
+
+    // Count the odd-row beats of this row pair that are already in the FIFO,
+    // and ask for a free pick whenever they outnumber the bubbles on their
+    // way to P4. Holds never come in two cycles running, because a write
+    // needs its data register for two cycles.
+    logic [2:0] remaining_even;
+    logic [2:0] remaining_odd;
+    logic [3:0] beyond_even;
+    logic [2:0] odd_waiting;
+    logic [2:0] demand;
+    logic [2:0] supply;
+
+    always_comb begin
+        remaining_even = odd_row ? 3'd0 : 3'd4 - 3'(column);
+        remaining_odd  = 3'd4 - 3'(column);
+        beyond_even = avail - 4'(remaining_even);
+        if (odd_row) begin
+            odd_waiting = 3'((avail < 4'(remaining_odd)) ? avail : 4'(remaining_odd));
+        end else if (avail > 4'(remaining_even)) begin
+            odd_waiting = 3'((beyond_even < 4'd4) ? beyond_even : 4'd4);
+        end else begin
+            odd_waiting = 3'd0;
+        end
+        demand = odd_waiting + 3'(pending && !write_issue);
+        supply = 3'(bubble_p1) + 3'(bubble_p2) + 3'(bubble_p3) + 3'(pick_hold);
+    end
+
+    always_ff @(posedge clk) begin
+        if (!core_rst_n) begin
+            pick_hold <= 1'b0;
+        end else begin
+            pick_hold <= state == RECEIVE && !mem_lost && demand > supply && !pick_hold;
+        end
+    end
+
+    // ========================================================================
+    // Assertions
+    // ========================================================================
+
+    always_ff @(posedge clk) begin
+        if (core_rst_n && mem_rst_n_clk && pop) begin
+            assert (head_last == (beat == 5'd31))
+                else $error("fill beat %0d with last flag %0b", beat, head_last);
+        end
+    end
+
+endmodule

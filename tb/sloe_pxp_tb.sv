@@ -1,0 +1,1071 @@
+// ----------------------------------------------------------------------------
+// sloe_pxp_tb.sv   Self-checking top-level testbench
+// ----------------------------------------------------------------------------
+
+module sloe_pxp_tb;
+
+    import sloe_pxp_ref::*;
+    import sloe_pxp_stimulus::*;
+
+    // ------------------------------------------------------------------------
+    // Clocks, resets and ports
+    // ------------------------------------------------------------------------
+
+    real clk_period;
+    real mclk_period;
+    real drive_delay;
+    real action_delay;
+
+    logic         clk;
+    logic         mclk;
+    logic         rst_n;
+    logic         mrst_n;
+
+    logic         rast_valid;
+    logic         rast_ready;
+    logic [1:0]   rast_kind;
+    logic [191:0] rast_data;
+    logic         pix_valid;
+    logic         pix_ready;
+    logic [79:0]  pix_data;
+    logic         fill_req_valid;
+    logic         fill_req_ready;
+    logic [23:0]  fill_req_addr;
+    logic         fill_rsp_valid;
+    logic         fill_rsp_ready;
+    logic [63:0]  fill_rsp_data;
+    logic         fill_rsp_last;
+    logic         scan_en;
+    logic         test_mode;
+    logic [7:0]   scan_in;
+    logic [7:0]   scan_out;
+
+    sloe_pxp dut (
+        .clk            (clk),
+        .rst_n          (rst_n),
+        .rast_valid     (rast_valid),
+        .rast_ready     (rast_ready),
+        .rast_kind      (rast_kind),
+        .rast_data      (rast_data),
+        .pix_valid      (pix_valid),
+        .pix_ready      (pix_ready),
+        .pix_data       (pix_data),
+        .mclk           (mclk),
+        .mrst_n         (mrst_n),
+        .fill_req_valid (fill_req_valid),
+        .fill_req_ready (fill_req_ready),
+        .fill_req_addr  (fill_req_addr),
+        .fill_rsp_valid (fill_rsp_valid),
+        .fill_rsp_ready (fill_rsp_ready),
+        .fill_rsp_data  (fill_rsp_data),
+        .fill_rsp_last  (fill_rsp_last),
+        .scan_en        (scan_en),
+        .test_mode      (test_mode),
+        .scan_in        (scan_in),
+        .scan_out       (scan_out)
+    );
+
+    // ------------------------------------------------------------------------
+    // Memory controller
+    // ------------------------------------------------------------------------
+
+    int          fill_ready_delay_max;
+    int          fill_gap_percent;
+    int          fill_latency_max;
+    logic        fill_line_active;
+    int          fill_beats_taken;
+    int          fill_lines_requested;
+    int          fill_lines_completed;
+    logic [23:0] fill_last_line;
+    int          fill_errors;
+
+    fill_memory u_memory (
+        .mclk            (mclk),
+        .mrst_n          (mrst_n),
+        .fill_req_valid  (fill_req_valid),
+        .fill_req_ready  (fill_req_ready),
+        .fill_req_addr   (fill_req_addr),
+        .fill_rsp_valid  (fill_rsp_valid),
+        .fill_rsp_ready  (fill_rsp_ready),
+        .fill_rsp_data   (fill_rsp_data),
+        .fill_rsp_last   (fill_rsp_last),
+        .ready_delay_max (fill_ready_delay_max),
+        .gap_percent     (fill_gap_percent),
+        .latency_max     (fill_latency_max),
+        .line_active     (fill_line_active),
+        .beats_taken     (fill_beats_taken),
+        .lines_requested (fill_lines_requested),
+        .lines_completed (fill_lines_completed),
+        .last_line       (fill_last_line),
+        .errors          (fill_errors)
+    );
+
+    // ------------------------------------------------------------------------
+    // Bench state
+    // ------------------------------------------------------------------------
+
+    localparam int WATCHDOG_CYCLES = 40000;
+    localparam int CYCLE_LIMIT     = 600000;
+
+    pxp_model        model;
+    string           test_name;
+    int              seed;
+    int              errors;
+    longint          cycle;
+
+    rasterizer_queue raster;
+    int              rast_gap_percent;
+    bit              rast_taken;
+    int              packets_accepted;
+
+    // Blender: 0 ready, 1 random, 2 held low, 3 long bursts
+    int              pix_mode;
+    int              pix_ready_percent;
+    int              pix_burst;
+    bit              pix_hold;
+    bit [79:0]       pix_held_data;
+    int              packets_checked;
+    longint          pair_cycle [$];
+    longint          last_progress;
+
+    task automatic fail(string text);
+        errors++;
+        if (errors <= 20) $display("ERROR at %0t (cycle %0d): %s", $time, cycle, text);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Link monitors, sampled half a cycle before the edge
+    // ------------------------------------------------------------------------
+
+    always @(negedge clk) begin
+        cycle++;
+        rast_taken = 1'b0;
+        if (!rst_n) begin
+            if (rast_ready) fail("rast_ready high in core reset");
+            if (pix_valid) fail("pix_valid high in core reset");
+            pix_hold = 1'b0;
+        end else begin
+            if (rast_valid && rast_ready) begin
+                rast_taken = 1'b1;
+                packets_accepted++;
+                last_progress = cycle;
+                model.accept(rast_kind, rast_data);
+            end
+
+            if (pix_hold && !(pix_valid && pix_data == pix_held_data)) begin
+                fail("blender packet withdrawn or changed before its transfer");
+            end
+            pix_hold = 1'b0;
+            if (pix_valid && pix_ready) begin
+                check_output(pix_data);
+            end else if (pix_valid) begin
+                pix_hold      = 1'b1;
+                pix_held_data = pix_data;
+            end
+        end
+    end
+
+    task automatic check_output(bit [79:0] data);
+        bit [79:0] value;
+        bit [79:0] mask;
+        last_progress = cycle;
+        packets_checked++;
+        if (!data[79]) pair_cycle.push_back(cycle);
+        if (model.expected_value.size() == 0) begin
+            fail($sformatf("unexpected packet %020h", data));
+            return;
+        end
+        value = model.expected_value.pop_front();
+        mask  = model.expected_mask.pop_front();
+        if (((data ^ value) & mask) != '0) begin
+            fail($sformatf("packet %020h, expected %020h (mask %020h)", data, value, mask));
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Link drivers, a short time after the edge
+    // ------------------------------------------------------------------------
+
+    always @(posedge clk) begin
+        #(drive_delay);
+
+        // Blender ready
+        case (pix_mode)
+            0: pix_ready = 1'b1;
+            1: pix_ready = int'($urandom_range(99, 0)) < pix_ready_percent;
+            2: pix_ready = 1'b0;
+            default: begin
+                if (pix_burst > 0) begin
+                    pix_burst--;
+                end else begin
+                    pix_ready = !pix_ready;
+                    pix_burst = pix_ready ? int'($urandom_range(60, 1)) : int'($urandom_range(900, 0));
+                end
+            end
+        endcase
+
+        // Rasterizer packet
+        if (rast_taken) rast_valid = 1'b0;
+        if (!rast_valid && raster.packets.size() != 0
+                && int'($urandom_range(99, 0)) >= rast_gap_percent) begin
+            {rast_kind, rast_data} = raster.packets.pop_front();
+            rast_valid = 1'b1;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Watchdog
+    // ------------------------------------------------------------------------
+
+    always @(negedge clk) begin
+        if (busy() && pix_mode != 2 && cycle - last_progress > WATCHDOG_CYCLES) begin
+            fail("no packet moved on either link for too long");
+            end_run();
+        end
+        if (cycle > CYCLE_LIMIT) begin
+            fail("cycle limit reached");
+            end_run();
+        end
+    end
+
+    function automatic bit busy();
+        return raster.packets.size() != 0 || rast_valid || model.expected_value.size() != 0;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Waits and resets
+    // ------------------------------------------------------------------------
+
+    task automatic wait_cycles(int count);
+        repeat (count) @(posedge clk);
+    endtask
+
+    task automatic wait_drained(int limit);
+        int waited;
+        waited = 0;
+        while (busy() && waited < limit) begin
+            @(posedge clk);
+            waited++;
+        end
+        if (busy()) fail($sformatf("not drained after %0d cycles", limit));
+    endtask
+
+    task automatic wait_fill_idle(int limit);
+        int waited;
+        waited = 0;
+        while (fill_line_active && waited < limit) begin
+            @(posedge mclk);
+            waited++;
+        end
+        if (fill_line_active) fail("fill line still open");
+    endtask
+
+    task automatic core_reset_assert();
+        @(posedge clk);
+        #(action_delay);
+        rst_n      = 1'b0;
+        rast_valid = 1'b0;
+        raster.packets.delete();
+        model.reset();
+    endtask
+
+    task automatic core_reset_release();
+        @(posedge clk);
+        #(action_delay);
+        rst_n = 1'b1;
+    endtask
+
+    task automatic memory_reset_assert();
+        @(posedge mclk);
+        #(2.0);
+        mrst_n = 1'b0;
+    endtask
+
+    task automatic memory_reset_release();
+        @(posedge mclk);
+        #(2.0);
+        mrst_n = 1'b1;
+    endtask
+
+    task automatic end_run();
+        int total;
+        total = errors + fill_errors;
+        $display("FIGURE cycles %0d", cycle);
+        $display("%0d packets accepted, %0d packets checked, %0d lines filled, %0d errors",
+                 packets_accepted, packets_checked, fill_lines_completed, total);
+        if (total == 0 && packets_checked > 0) $display("BENCH PASS");
+        else $display("BENCH FAIL");
+        $finish;
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Steady rate
+    // ------------------------------------------------------------------------
+
+    // Each quad is sent twice and the first pass warms the cache. The rate is
+    // taken over whole quads in the middle of the second pass, away from
+    // warm-up and drain.
+    task automatic warm_rate(bit [383:0] quads [$], int stages, output real rate);
+        int base;
+        int first;
+        int last;
+        base = pair_cycle.size();
+        for (int pass = 0; pass < 2; pass++) begin
+            foreach (quads[q]) raster.quad(quads[q]);
+        end
+        wait_drained(200000);
+        first = base + 2 * (quads.size() + quads.size() / 8);
+        last  = base + 2 * (2 * quads.size() - quads.size() / 8);
+        if (pair_cycle.size() < base + 4 * quads.size() || last <= first) begin
+            fail("too few pairs for a rate");
+            rate = 0.0;
+            return;
+        end
+        rate = real'((last - first) * 2 * stages) / real'(pair_cycle[last] - pair_cycle[first]);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Run workload: sustained rate at S = 1, 2 and 8
+    // ------------------------------------------------------------------------
+
+    task automatic test_workload();
+        int         stage_counts [3];
+        int         quad_counts [3];
+        int         textures [8];
+        real        rate;
+        real        lowest;
+        bit [35:0]  words [16];
+        bit [383:0] quads [$];
+
+        stage_counts = '{1, 2, 8};
+        quad_counts  = '{320, 160, 64};
+        textures     = '{1, 2, 3, 4, 1, 2, 3, 4};
+        lowest       = 99.0;
+
+        // 32 x 32 RGBA8 fills the cache, the others are one tile each
+        raster.texture(0, stimulus::descriptor($urandom, 2, 2, 0, 0, 0));
+        raster.texture(1, stimulus::descriptor($urandom, 1, 0, 1, 0, 0));
+        raster.texture(2, stimulus::descriptor($urandom, 0, 0, 0, 0, 0));
+        raster.texture(3, stimulus::descriptor($urandom, 0, 0, 1, 1, 1));
+        raster.texture(4, stimulus::descriptor($urandom, 0, 0, 0, 1, 0));
+        raster.random_colours();
+
+        for (int phase = 0; phase < 3; phase++) begin
+            for (int n = 0; n < 16; n++) begin
+                words[n] = stimulus::random_stage(n == stage_counts[phase] - 1,
+                                                  stage_counts[phase] == 1 ? 0 : textures[n % 8],
+                                                  1'($urandom), 0, 1'b0);
+            end
+
+            // Texel times rasterized colour, then a blend with a second texture
+            // on the other coordinate set
+            if (stage_counts[phase] == 1) begin
+                words[0] = stimulus::stage(4, 0, 0, 3, 1, 0, 0, 0, 0, 1'b1, 0, 1'b1, 0, 1'($urandom), 0, 1'b0);
+            end
+            if (stage_counts[phase] == 2) begin
+                words[0] = stimulus::stage(4, 0, 0, 3, 1, 0, 0, 0, 0, 1'b1, 0, 1'b0, 1, 1'b0, 0, 1'b0);
+                words[1] = stimulus::stage(0, 4, 1, 3, 7, 0, 0, 0, 0, 1'b1, 0, 1'b1, 2, 1'b1, 0, 1'b0);
+            end
+            raster.stages(words);
+            quads.delete();
+            for (int q = 0; q < quad_counts[phase]; q++) quads.push_back(stimulus::random_quad());
+            warm_rate(quads, stage_counts[phase], rate);
+            $display("rate at S = %0d: %.3f pixel stages per cycle", stage_counts[phase], rate);
+            if (rate < lowest) lowest = rate;
+        end
+        $display("FIGURE pixel_stages_per_cycle %.3f", lowest);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Run random: misses, replays and reconfiguration
+    // ------------------------------------------------------------------------
+
+    task automatic test_random();
+        int        stages;
+        int        textures;
+        int        quads;
+        int        centre_s [2];
+        int        centre_t [2];
+        int        spot;
+        bit [35:0] words [16];
+        bit [95:0] pixels [4];
+
+        // Every third seed stalls the blender in long bursts
+        pix_mode             = seed % 3 == 0 ? 3 : 1;
+        pix_ready_percent    = $urandom_range(100, 60);
+        rast_gap_percent     = $urandom_range(30, 0);
+        fill_gap_percent     = $urandom_range(40, 0);
+        fill_ready_delay_max = $urandom_range(8, 0);
+
+        for (int epoch = 0; epoch < 20; epoch++) begin
+            textures = $urandom_range(4, 1);
+            for (int d = 0; d < 8; d++) raster.texture(d, stimulus::random_descriptor());
+            for (int m = 0; m < 3; m++) raster.write_register(ADDR_MATRIX + 8'(m), {$urandom, $urandom});
+            raster.random_colours();
+            stages = $urandom_range(16, 1);
+            for (int n = 0; n < 16; n++) begin
+                words[n] = stimulus::random_stage(n == stages - 1, $urandom_range(textures - 1, 0),
+                                                  1'($urandom), $urandom_range(3, 0), 1'($urandom));
+            end
+            if (stages == 16 && $urandom_range(1, 0) == 1) words[15][27] = 1'b0;
+            raster.stages(words);
+            if ($urandom_range(3, 0) == 0) raster.write_register(ADDR_CACHE_CTRL, {$urandom, $urandom});
+
+            // Hot spots give hits, the rest lands anywhere
+            for (int h = 0; h < 2; h++) begin
+                centre_s[h] = int'($urandom_range(2048, 0)) - 1024;
+                centre_t[h] = int'($urandom_range(2048, 0)) - 1024;
+            end
+            quads = stages > 8 ? $urandom_range(6, 3) : $urandom_range(14, 6);
+            for (int q = 0; q < quads; q++) begin
+                for (int p = 0; p < 4; p++) begin
+                    spot = $urandom_range(1, 0);
+                    if ($urandom_range(9, 0) < 8) begin
+                        pixels[p] = stimulus::box_pixel(centre_s[spot] - 48, centre_s[spot] + 48,
+                                                        centre_t[spot] - 48, centre_t[spot] + 48);
+                    end else begin
+                        pixels[p] = stimulus::random_pixel();
+                    end
+                end
+                raster.quad({pixels[3], pixels[2], pixels[1], pixels[0]});
+                if ($urandom_range(9, 0) == 0) raster.read_register(8'($urandom_range(8'h2F, 0)));
+            end
+            if (epoch % 4 == 3) wait_drained(200000);
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Run indirect: two textures at the same coordinates
+    // ------------------------------------------------------------------------
+
+    task automatic test_indirect();
+        bit [35:0]  words [16];
+        bit [383:0] quads [$];
+        real        rate;
+
+        // One tile each, so the pair stays warm at every coordinate
+        raster.texture(0, stimulus::descriptor($urandom, 0, 0, 0, 0, 0));
+        raster.texture(1, stimulus::descriptor($urandom, 1, 0, 1, 0, 0));
+        raster.write_register(ADDR_MATRIX + 0, {$urandom, $urandom});
+        raster.random_colours();
+        for (int n = 0; n < 16; n++) words[n] = stimulus::random_stage(1'b0, 0, 1'b0, 0, 1'b0);
+        words[0] = stimulus::random_stage(1'b0, 0, 1'b0, 0, 1'b1);
+        words[1] = stimulus::random_stage(1'b1, 1, 1'b0, 1, 1'b0);
+        raster.stages(words);
+        for (int q = 0; q < 64; q++) quads.push_back(stimulus::random_quad());
+        warm_rate(quads, 2, rate);
+        $display("rate of the two-texture indirect pair: %.3f pixel stages per cycle", rate);
+        $display("FIGURE indirect_pixel_stages_per_cycle %.3f", rate);
+
+        // Larger textures from cold, and a second indirect stage on the same texel
+        pix_mode          = 1;
+        pix_ready_percent = 80;
+        raster.texture(2, stimulus::descriptor($urandom, 3, 3, 0, 0, 0));
+        raster.texture(3, stimulus::descriptor($urandom, 3, 2, 1, 1, 0));
+        raster.texture(4, stimulus::descriptor($urandom, 2, 3, 1, 0, 1));
+        for (int m = 0; m < 3; m++) raster.write_register(ADDR_MATRIX + 8'(m), {$urandom, $urandom});
+        for (int n = 0; n < 16; n++) words[n] = stimulus::random_stage(1'b0, 2, 1'b0, 0, 1'b0);
+        words[0] = stimulus::random_stage(1'b0, 2, 1'b0, 0, 1'b1);
+        words[1] = stimulus::random_stage(1'b0, 3, 1'b0, 1, 1'b0);
+        words[2] = stimulus::random_stage(1'b1, 4, 1'b0, 3, 1'b0);
+        raster.stages(words);
+        for (int q = 0; q < 24; q++) raster.quad(stimulus::box_quad(256, 1024, 256, 1024));
+        wait_drained(200000);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Run wrap: wrap, clamp and the largest offsets
+    // ------------------------------------------------------------------------
+
+    task automatic test_wrap();
+        bit [7:0]   extremes [6];
+        bit [32:0]  targets [$];
+        bit [35:0]  words [16];
+        bit [95:0]  pixels [4];
+        bit [23:0]  keep_base;
+        int         coordinates [8];
+        int         u;
+        int         v;
+
+        pix_mode          = 1;
+        pix_ready_percent = 90;
+        extremes    = '{8'h80, 8'h7F, 8'h00, 8'hFF, 8'h81, 8'h01};
+        coordinates = '{0, -1, 32767, -32768, 15, 16, -16, -17};
+
+        // Offset source tile, red and green from the extremes
+        keep_base = 24'($urandom);
+        for (int w = 0; w < 64; w++) begin
+            load_word(keep_base, w, {8'($urandom), 8'($urandom),
+                                     extremes[$urandom_range(5, 0)], extremes[$urandom_range(5, 0)]});
+        end
+        load_word(keep_base, 0, 32'h55AA_8080);
+        load_word(keep_base, 1, 32'h55AA_7F7F);
+        load_word(keep_base, 2, 32'h55AA_7F80);
+        load_word(keep_base, 3, 32'h55AA_807F);
+        raster.texture(0, stimulus::descriptor(keep_base, 0, 0, 0, 0, 0));
+
+        // -8.0 everywhere, mixed extremes, and random
+        raster.write_register(ADDR_MATRIX + 0, 64'h8080_8080);
+        raster.write_register(ADDR_MATRIX + 1, 64'h7F80_807F);
+        raster.write_register(ADDR_MATRIX + 2, 64'($urandom));
+        raster.random_colours();
+
+        // Narrow and wide, both formats, each mode on each axis
+        for (int mode = 0; mode < 4; mode++) begin
+            targets.push_back(stimulus::descriptor($urandom, 0, 0, 0, mode[0], mode[1]));
+            targets.push_back(stimulus::descriptor($urandom, 0, 0, 1, mode[0], mode[1]));
+            targets.push_back(stimulus::descriptor($urandom, 7, 7, 0, mode[0], mode[1]));
+            targets.push_back(stimulus::descriptor($urandom, 7, 0, 1, mode[0], mode[1]));
+        end
+        targets.push_back(stimulus::descriptor(24'hFFFFFF, 7, 7, 1, 1'b0, 1'b0));
+        targets.push_back(stimulus::descriptor(24'hFFFFF0, 2, 7, 0, 1'b0, 1'b1));
+
+        // The texel of stage 1 is the output when stage 1 is last
+        foreach (targets[k]) begin
+            raster.texture(1, targets[k]);
+            for (int n = 0; n < 16; n++) words[n] = stimulus::random_stage(1'b0, 1, 1'b0, 0, 1'b0);
+            words[0] = stimulus::random_stage(1'b0, 0, 1'b1, 0, 1'b1);
+            words[1] = stimulus::texel_stage(k % 2 == 0, 1, 1'b0, (k % 3) + 1, 1'b0);
+            words[2] = stimulus::random_stage(1'b1, 1, 1'b0, 3 - k % 3, 1'b0);
+            raster.stages(words);
+            for (int q = 0; q < 3; q++) begin
+                for (int p = 0; p < 4; p++) begin
+                    u = q == 0 && p < 2 ? p + 2 * (k % 2) : $urandom_range(7, 0);
+                    v = q == 0 && p < 2 ? 0 : $urandom_range(7, 0);
+                    pixels[p] = stimulus::pixel(coordinates[$urandom_range(7, 0)],
+                                                coordinates[$urandom_range(7, 0)],
+                                                u * 16, v * 16, $urandom);
+                    if (q == 2) pixels[p][31:0] = $urandom;
+                end
+                raster.quad({pixels[3], pixels[2], pixels[1], pixels[0]});
+            end
+        end
+        wait_drained(200000);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Run config: register access between quads
+    // ------------------------------------------------------------------------
+
+    task automatic test_config();
+        bit [35:0]  words [16];
+        bit [383:0] quads [$];
+        bit [23:0]  base;
+        bit [7:0]   address;
+
+        // Every register written with full-width noise, then read back
+        for (int a = 0; a < 8'h2C; a++) begin
+            if (a != ADDR_CACHE_CTRL && a != ADDR_STATUS) raster.write_register(8'(a), {$urandom, $urandom});
+        end
+        for (int a = 0; a < 8'h2C; a++) raster.read_register(8'(a));
+        raster.read_register(8'hFF);
+        raster.read_register(8'h80);
+        raster.write_register(ADDR_STATUS, 64'hFFFF_FFFF_FFFF_FFFE);
+        raster.read_register(ADDR_STATUS);
+        wait_drained(20000);
+
+        // A working configuration on a one-tile texture
+        base = 24'($urandom);
+        raster.texture(0, stimulus::descriptor(base, 0, 0, 0, 0, 0));
+        raster.texture(1, stimulus::descriptor($urandom, 2, 1, 1, 0, 1));
+        raster.random_colours();
+        for (int n = 0; n < 16; n++) words[n] = stimulus::random_stage(n == 2, n == 1, 1'($urandom), 0, 1'b0);
+        raster.stages(words);
+        for (int q = 0; q < 12; q++) quads.push_back(stimulus::random_quad());
+
+        // Reads and writes between quads
+        for (int q = 0; q < 12; q++) begin
+            raster.quad(quads[q]);
+            raster.read_register(ADDR_STATUS);
+            if (q % 3 == 1) begin
+                address = 8'($urandom_range(8'h22, 0));
+                raster.write_register(address, {$urandom, $urandom});
+                raster.read_register(address);
+                raster.read_register(ADDR_STATUS);
+            end
+            if (q % 4 == 2) begin
+                for (int n = 0; n < 3; n++) raster.write_register(8'(n), 64'(words[n]));
+                raster.texture(0, stimulus::descriptor(base, 0, 0, 0, 0, 0));
+            end
+        end
+        raster.read_register(ADDR_CACHE_CTRL);
+        wait_drained(100000);
+
+        // Warm lines, then new memory behind them
+        raster.texture(0, stimulus::descriptor(base, 0, 0, 0, 0, 0));
+        for (int n = 0; n < 16; n++) words[n] = stimulus::random_stage(1'b0, 0, 1'b0, 0, 1'b0);
+        words[0] = stimulus::texel_stage(1'b1, 0, 1'b0, 0, 1'b0);
+        raster.stages(words);
+        for (int q = 0; q < 12; q++) raster.quad(quads[q]);
+        wait_drained(100000);
+        wait_fill_idle(5000);
+        for (int w = 0; w < 64; w++) load_word(base, w, $urandom);
+        raster.write_register(ADDR_CACHE_CTRL, {$urandom, $urandom});
+        for (int q = 0; q < 12; q++) raster.quad(quads[q]);
+        raster.read_register(ADDR_STATUS);
+        wait_drained(100000);
+
+        // Invalidation queued behind quads still in flight
+        for (int q = 0; q < 6; q++) raster.quad(quads[q]);
+        raster.write_register(ADDR_CACHE_CTRL, 64'd0);
+        raster.read_register(ADDR_STATUS);
+        wait_drained(100000);
+        wait_fill_idle(5000);
+        for (int w = 0; w < 64; w++) load_word(base, w, $urandom);
+        raster.write_register(ADDR_CACHE_CTRL, 64'd1);
+        for (int q = 0; q < 12; q++) raster.quad(quads[q]);
+        wait_drained(100000);
+
+        // Quad numbers wrap at 4096, QUADS does not
+        for (int q = 0; q < 4200; q++) begin
+            raster.quad(quads[q % 12]);
+            if (q % 700 == 0 || (q > 4050 && q % 16 == 0)) raster.read_register(ADDR_STATUS);
+        end
+        raster.read_register(ADDR_STATUS);
+        wait_drained(100000);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Run backpressure: blender stalls
+    // ------------------------------------------------------------------------
+
+    task automatic test_backpressure();
+        bit [35:0] words [16];
+        int        stages;
+        int        accepted;
+
+        raster.texture(0, stimulus::descriptor($urandom, 1, 1, 0, 0, 0));
+        raster.texture(1, stimulus::descriptor($urandom, 1, 0, 1, 1, 0));
+        raster.random_colours();
+        for (int n = 0; n < 16; n++) words[n] = stimulus::random_stage(n == 1, n % 2, 1'($urandom), 0, 1'b0);
+        raster.stages(words);
+
+        // Long stall behind a full rasterizer queue
+        pix_mode = 2;
+        raster.random_quads(100);
+        wait_cycles(1500);
+        accepted = packets_accepted;
+        wait_cycles(500);
+        if (packets_accepted != accepted) fail("packets still accepted 1,500 cycles into a stall");
+        if (rast_ready) fail("rast_ready high 2,000 cycles into a stall");
+        pix_mode = 0;
+        wait_drained(100000);
+
+        // Random ready, then long bursts
+        for (int round = 0; round < 2; round++) begin
+            pix_mode          = round == 0 ? 1 : 3;
+            pix_ready_percent = 30;
+            rast_gap_percent  = round * 20;
+            for (int q = 0; q < 150; q++) begin
+                if (q % 50 == 0) begin
+                    stages = $urandom_range(4, 1);
+                    for (int n = 0; n < 16; n++) begin
+                        words[n] = stimulus::random_stage(n == stages - 1, n % 2, 1'($urandom), 0, 1'b0);
+                    end
+                    raster.stages(words);
+                end
+                raster.quad(stimulus::random_quad());
+                if (q % 7 == 0) raster.read_register(ADDR_STATUS);
+            end
+            wait_drained(400000);
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Run core_reset: core reset alone during a fill
+    // ------------------------------------------------------------------------
+
+    // Large textures at random coordinates, so nearly every lookup misses
+    task automatic cold_traffic(int quads, int stages);
+        bit [35:0] words [16];
+        raster.texture(0, stimulus::descriptor($urandom, 6, 6, 0, 0, 0));
+        raster.texture(1, stimulus::descriptor($urandom, 5, 6, 1, 1, 0));
+        raster.random_colours();
+        for (int n = 0; n < 16; n++) begin
+            words[n] = stimulus::random_stage(n == stages - 1, n % 2, 1'($urandom), 0, 1'b0);
+        end
+        raster.stages(words);
+        raster.random_quads(quads);
+    endtask
+
+    task automatic test_core_reset();
+        int completed;
+        int waited;
+
+        pix_mode          = 1;
+        pix_ready_percent = 80;
+        fill_gap_percent  = 30;
+
+        for (int round = 0; round < 2; round++) begin
+            cold_traffic(20, 3);
+
+            // Into the middle of a line
+            wait_cycles(100);
+            waited = 0;
+            while (!(fill_line_active && fill_beats_taken >= 4 && fill_beats_taken <= 24) && waited < 20000) begin
+                @(posedge mclk);
+                waited++;
+            end
+            if (!fill_line_active) fail("no fill in flight to reset into");
+            completed = fill_lines_completed;
+            core_reset_assert();
+            $display("core reset at cycle %0d, beat %0d of line %06h", cycle, fill_beats_taken, fill_last_line);
+
+            // A quad waits at the link, under the reset configuration
+            raster.random_quads(1);
+            for (int a = 0; a < 8'h2A; a++) raster.read_register(8'(a));
+            wait_cycles(12);
+            core_reset_release();
+            waited = 0;
+            while (!rast_ready && waited < 100) begin
+                @(negedge clk);
+                waited++;
+                if (rast_ready && !rast_valid) fail("first packet not presented when rast_ready rose");
+            end
+            if (!rast_ready) fail("rast_ready did not rise after the core reset");
+
+            // The line in flight is taken to its last beat
+            waited = 0;
+            while (fill_lines_completed == completed && waited < 2000) begin
+                @(posedge mclk);
+                waited++;
+            end
+            if (fill_lines_completed == completed) fail("line in flight at the core reset not taken to its end");
+            wait_drained(200000);
+        end
+        cold_traffic(12, 2);
+        raster.read_register(ADDR_STATUS);
+        wait_drained(200000);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Run mem_reset: memory reset alone during a fill
+    // ------------------------------------------------------------------------
+
+    task automatic test_memory_reset();
+        bit [35:0] words [16];
+        int        waited;
+        int        requested;
+        int        column;
+        bit [23:0] abandoned;
+
+        pix_mode         = 0;
+        fill_gap_percent = 30;
+
+        // 256 x 256 RGBA8, warm only in tile (0, 0)
+        raster.texture(0, stimulus::descriptor($urandom, 5, 5, 0, 0, 0));
+        raster.random_colours();
+        for (int n = 0; n < 16; n++) words[n] = stimulus::random_stage(1'b0, 0, 1'b0, 0, 1'b0);
+        raster.stages(words);
+        for (int q = 0; q < 4; q++) raster.quad(stimulus::box_quad(0, 111, 0, 111));
+        wait_drained(100000);
+
+        for (int round = 0; round < 2; round++) begin
+
+            // Hits ahead of one miss in tile (5, 9) or (9, 9)
+            for (int q = 0; q < 6; q++) raster.quad(stimulus::box_quad(0, 111, 0, 111));
+            column = 8 * (5 + 4 * round);
+            raster.quad(stimulus::box_quad((column + 1) * 16, (column + 6) * 16, 73 * 16, 78 * 16));
+
+            // Round 0 resets in mid-line, round 1 with the request waiting
+            fill_ready_delay_max = round == 0 ? 0 : 1000000;
+            waited = 0;
+            while (waited < 20000 && !(round == 0
+                       ? fill_line_active && fill_beats_taken >= 4 && fill_beats_taken <= 24
+                       : fill_req_valid && !fill_req_ready)) begin
+                @(posedge mclk);
+                waited++;
+            end
+            if (waited >= 20000) fail("no fill to reset into");
+            abandoned = round == 0 ? fill_last_line : fill_req_addr;
+            memory_reset_assert();
+            $display("memory reset at cycle %0d, line %06h, beat %0d", cycle, abandoned, fill_beats_taken);
+            fill_ready_delay_max = 0;
+            repeat (400) @(posedge mclk);
+
+            // Hits have left, only the miss quad remains
+            if (model.expected_value.size() != 2) begin
+                fail($sformatf("%0d packets waiting at the end of the memory reset, expected 2",
+                               model.expected_value.size()));
+            end
+            requested = fill_lines_requested;
+            memory_reset_release();
+
+            // The abandoned line is asked for again, and taken at once
+            waited = 0;
+            while (!fill_req_valid && waited < 2000) begin
+                @(negedge mclk);
+                waited++;
+            end
+            if (!fill_req_valid) fail("no request after the memory reset");
+            else if (!fill_req_ready) fail("fill port not ready in the first request cycle");
+            else if (fill_req_addr != abandoned) begin
+                fail($sformatf("first request %06h after the memory reset, expected %06h",
+                               fill_req_addr, abandoned));
+            end
+            wait_drained(100000);
+            if (fill_lines_requested == requested) fail("miss quad completed without a new fill");
+        end
+
+        // Both resets together in mid-line
+        fill_ready_delay_max = 4;
+        cold_traffic(16, 2);
+        waited = 0;
+        while (!(fill_line_active && fill_beats_taken >= 4 && fill_beats_taken <= 24) && waited < 20000) begin
+            @(posedge mclk);
+            waited++;
+        end
+        if (!fill_line_active) fail("no fill in flight to reset into");
+        fork
+            core_reset_assert();
+            memory_reset_assert();
+        join
+        $display("both resets at cycle %0d", cycle);
+        wait_cycles(20);
+        fork
+            core_reset_release();
+            memory_reset_release();
+        join
+        cold_traffic(10, 2);
+        raster.read_register(ADDR_STATUS);
+        wait_drained(200000);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Run link_errors: protocol errors on the rasterizer link
+    // ------------------------------------------------------------------------
+
+    task automatic check_link_error(bit expected);
+        raster.read_register(ADDR_STATUS);
+        wait_drained(100000);
+        if (model.link_error != expected) fail("sequence did not leave LINK_ERROR as planned");
+        raster.write_register(ADDR_STATUS, 64'h1);
+        raster.read_register(ADDR_STATUS);
+    endtask
+
+    task automatic test_link_errors();
+        bit [35:0] words [16];
+
+        raster.texture(0, stimulus::descriptor($urandom, 1, 1, 0, 0, 0));
+        raster.texture(1, stimulus::descriptor($urandom, 1, 1, 1, 0, 0));
+        raster.random_colours();
+        for (int n = 0; n < 16; n++) words[n] = stimulus::random_stage(n == 1, n % 2, 1'($urandom), 0, 1'b0);
+        raster.stages(words);
+
+        for (int round = 0; round < 2; round++) begin
+            rast_gap_percent  = round * 40;
+            pix_mode          = round;
+            pix_ready_percent = 50;
+            raster.random_quads(4);
+            check_link_error(1'b0);
+
+            // Second pair with no open quad
+            raster.send(KIND_SECOND, stimulus::random_pair());
+            raster.random_quads(2);
+            check_link_error(1'b1);
+            raster.send(KIND_SECOND, stimulus::random_pair());
+            raster.send(KIND_SECOND, stimulus::random_pair());
+            check_link_error(1'b1);
+
+            // First pair while a quad is open
+            raster.send(KIND_FIRST, stimulus::random_pair());
+            raster.random_quads(3);
+            check_link_error(1'b1);
+
+            // Config write while a quad is open
+            raster.send(KIND_FIRST, stimulus::random_pair());
+            raster.write_register(ADDR_CONST + 1, 64'(stimulus::random_colour()));
+            raster.random_quads(3);
+            check_link_error(1'b1);
+
+            // Config read while a quad is open
+            raster.send(KIND_FIRST, stimulus::random_pair());
+            raster.read_register(ADDR_CONST + 1);
+            raster.random_quads(3);
+            check_link_error(1'b1);
+
+            // Writing bit 1 leaves the flag, writing bit 0 clears it
+            raster.send(KIND_SECOND, stimulus::random_pair());
+            raster.write_register(ADDR_STATUS, 64'h2);
+            raster.read_register(ADDR_STATUS);
+            raster.write_register(ADDR_STATUS, 64'h1);
+            raster.read_register(ADDR_STATUS);
+            raster.random_quads(2);
+            check_link_error(1'b0);
+        end
+        wait_drained(100000);
+        if (model.dropped_pairs != 14) begin
+            fail($sformatf("sequence dropped %0d pairs, planned 14", model.dropped_pairs));
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Run order: output order and replay hazards
+    // ------------------------------------------------------------------------
+
+    task automatic warm_quads(int count);
+        bit [95:0] pixels [4];
+        for (int q = 0; q < count; q++) begin
+            for (int p = 0; p < 4; p++) begin
+                pixels[p] = stimulus::texel_pixel($urandom_range(5, 0), $urandom_range(5, 0), p, 1);
+            end
+            raster.quad({pixels[3], pixels[2], pixels[1], pixels[0]});
+        end
+    endtask
+
+    task automatic test_order();
+        bit [35:0] words [16];
+        bit [95:0] pixels [4];
+        int        cold;
+
+        pix_mode = 0;
+
+        // 512 x 512 RGBA8 for the misses, one warm RGB565 tile beside it
+        raster.texture(0, stimulus::descriptor($urandom, 6, 6, 0, 0, 0));
+        raster.texture(1, stimulus::descriptor($urandom, 1, 0, 1, 0, 0));
+        raster.random_colours();
+
+        // Last-stage miss ahead of younger hits
+        for (int n = 0; n < 16; n++) words[n] = stimulus::random_stage(1'b0, 1, 1'b0, 0, 1'b0);
+        words[1] = stimulus::random_stage(1'b1, 0, 1'b1, 0, 1'b0);
+        raster.stages(words);
+        warm_quads(2);
+        wait_drained(100000);
+        for (int round = 0; round < 6; round++) begin
+            cold = 16 + 8 * round;
+            for (int p = 0; p < 4; p++) pixels[p] = stimulus::texel_pixel(p, 0, cold + p % 2, cold);
+            raster.quad({pixels[3], pixels[2], pixels[1], pixels[0]});
+            warm_quads(5);
+        end
+        wait_drained(200000);
+
+        // Three pairs over six lines in sets 0 and 1, lanes split on set 1
+        for (int n = 0; n < 16; n++) words[n] = stimulus::random_stage(n == 1, 0, 1'(n), 0, 1'b0);
+        raster.stages(words);
+        for (int round = 0; round < 3; round++) begin
+            for (int k = 0; k < 3; k++) begin
+                for (int p = 0; p < 4; p++) begin
+                    pixels[p] = stimulus::texel_pixel(7 + 32 * ((k + p / 2) % 3) + 96 * round, 3 + 32 * round,
+                                                      7 + 32 * ((k + p) % 3), 3);
+                end
+                raster.quad({pixels[3], pixels[2], pixels[1], pixels[0]});
+            end
+        end
+        wait_drained(200000);
+
+        // First pair hits, second pair misses on stage 0, which reads INIT[1]
+        for (int r = 0; r < 4; r++) raster.write_register(ADDR_INIT + 8'(r), 64'(stimulus::random_colour()));
+        words[0] = stimulus::stage(1, 4, 3, 1, 7, 1, 0, 0, 0, 1'b0, 1, 1'b0, 0, 1'b0, 0, 1'b0);
+        words[1] = stimulus::stage(1, 2, 1, 3, 3, 2, 1, 1, 3, 1'b0, 0, 1'b1, 0, 1'b1, 0, 1'b0);
+        raster.stages(words);
+        for (int q = 0; q < 20; q++) begin
+            for (int p = 0; p < 4; p++) pixels[p] = stimulus::texel_pixel(2, 2, 3, 3);
+            raster.quad({pixels[3], pixels[2], pixels[1], pixels[0]});
+        end
+        for (int round = 0; round < 8; round++) begin
+            cold = 40 + 16 * round;
+            for (int p = 0; p < 4; p++) begin
+                pixels[p] = p < 2 ? stimulus::texel_pixel(2, 2, 3, 3) : stimulus::texel_pixel(cold, cold + p, 3, 3);
+            end
+            raster.quad({pixels[3], pixels[2], pixels[1], pixels[0]});
+            for (int p = 0; p < 4; p++) pixels[p] = stimulus::texel_pixel(2, 2, 3, 3);
+            raster.quad({pixels[3], pixels[2], pixels[1], pixels[0]});
+        end
+        wait_drained(200000);
+
+        // Every slot busy, the last stage reads the rasterized colour
+        pix_mode          = 1;
+        pix_ready_percent = 40;
+        for (int n = 0; n < 16; n++) words[n] = stimulus::random_stage(1'b0, 0, 1'b0, 0, 1'b0);
+        for (int n = 0; n < 5; n++) words[n][5:0] = {3'd1, 3'd0};
+        words[5] = stimulus::stage(4, 0, 1, 3, 7, 1, 2, 0, 0, 1'b0, 0, 1'b1, 1, 1'b1, 0, 1'b0);
+        raster.stages(words);
+        for (int q = 0; q < 48; q++) begin
+            for (int p = 0; p < 4; p++) begin
+                pixels[p] = q % 3 == 0 ? stimulus::texel_pixel(200 + 8 * q + p, 100 + 8 * q, 1, 1)
+                                       : stimulus::texel_pixel(p, 1, 1, 1);
+                pixels[p][95:64] = {8'(q), 8'(p), 8'(255 - q), 8'(q * 4 + p)};
+            end
+            raster.quad({pixels[3], pixels[2], pixels[1], pixels[0]});
+        end
+        wait_drained(300000);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Sequence
+    // ------------------------------------------------------------------------
+
+    initial begin
+        clk_period  = 7.407;
+        mclk_period = 10.0;
+        test_name   = "workload";
+        seed        = 1;
+        void'($value$plusargs("period_ns=%f", clk_period));
+        void'($value$plusargs("mclk_period_ns=%f", mclk_period));
+        void'($value$plusargs("test=%s", test_name));
+        void'($value$plusargs("seed=%d", seed));
+        void'($urandom(seed));
+        drive_delay  = clk_period / 8.0;
+        action_delay = clk_period / 4.0;
+
+        model                = new();
+        raster               = new();
+        errors               = 0;
+        cycle                = 0;
+        packets_accepted     = 0;
+        packets_checked      = 0;
+        last_progress        = 0;
+        rast_taken           = 1'b0;
+        rast_gap_percent     = 0;
+        pix_mode             = 0;
+        pix_ready_percent    = 100;
+        pix_burst            = 0;
+        pix_hold             = 1'b0;
+        pix_held_data        = '0;
+        fill_ready_delay_max = 4;
+        fill_gap_percent     = 20;
+        fill_latency_max     = 6;
+
+        clk        = 1'b0;
+        mclk       = 1'b0;
+        rst_n      = 1'b0;
+        mrst_n     = 1'b0;
+        rast_valid = 1'b0;
+        rast_kind  = '0;
+        rast_data  = '0;
+        pix_ready  = 1'b0;
+        scan_en    = 1'b0;
+        test_mode  = 1'b0;
+        scan_in    = '0;
+
+        fork
+            forever #(clk_period / 2.0) clk = ~clk;
+            forever #(mclk_period / 2.0) mclk = ~mclk;
+        join_none
+
+        $display("test %s, seed %0d, clk %.3f ns, mclk %.3f ns", test_name, seed, clk_period, mclk_period);
+        wait_cycles(8);
+        memory_reset_release();
+        core_reset_release();
+        wait_cycles(4);
+
+        case (test_name)
+            "workload":     test_workload();
+            "random":       test_random();
+            "indirect":     test_indirect();
+            "wrap":         test_wrap();
+            "config":       test_config();
+            "backpressure": test_backpressure();
+            "core_reset":   test_core_reset();
+            "mem_reset":    test_memory_reset();
+            "link_errors":  test_link_errors();
+            "order":        test_order();
+            default:        fail($sformatf("unknown test %s", test_name));
+        endcase
+
+        wait_drained(200000);
+        wait_fill_idle(5000);
+        end_run();
+    end
+
+endmodule
