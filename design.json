@@ -65,7 +65,7 @@
     "inc": [],
     "data": [],
     "timescale": "1ns/1ps",
-    "seconds": 40,
+    "seconds": 15,
     "plusargs": [
       "+test=workload",
       "+test=random +seed=1",

@@ -13,7 +13,7 @@ CELL_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 # Sources
 # ----------------------------------------------------------------------------
 
-design = $(shell python3 -c 'import json, sys; d = json.load(open("design.json")); print(" ".join($(1)))')
+design = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join($(1)))')
 
 RTL_FILES   ?= $(call design,d["files"])
 BENCH_FILES ?= $(call design,d["bench"]["files"])
@@ -68,7 +68,7 @@ runs: $(BINARY)
 	    last=$$(grep -v "^- " $(BENCH_DIR)/$$name.log | tail -1); \
 	    if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(BENCH_DIR)/$$name.log; then \
 	        verdict=pass; else verdict=FAIL; status=1; fi; \
-	    printf '%-28s %-5s %6.2f s  %s\n' "$$name" $$verdict $$(echo "$$end - $$start" | bc) \
+	    printf '%-28s %-5s %6.2f s  %s\n' "$$name" $$verdict $$(awk "BEGIN { print $$end - $$start }") \
 	        "$$(grep -h '^FIGURE pixel' $(BENCH_DIR)/$$name.log | tr '\n' ' ')"; \
 	done; \
 	exit $$status

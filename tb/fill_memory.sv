@@ -63,7 +63,7 @@ module fill_memory (
 
     task automatic fail(string text);
         errors++;
-        if (errors <= 10) $display("ERROR fill port at %0t: %s", $time, text);
+        if (errors <= 10) $display("ERROR fill port at %0t: %s", $realtime, text);
     endtask
 
     // ------------------------------------------------------------------------

@@ -118,8 +118,9 @@ module sloe_pxp_tb;
     bit              rast_taken;
     int              packets_accepted;
 
-    // Blender: 0 ready, 1 random, 2 held low, 3 long bursts
-    int              pix_mode;
+    typedef enum int {READY_HIGH, READY_RANDOM, READY_LOW, READY_BURSTS} ready_mode_t;
+
+    ready_mode_t     pix_mode;
     int              pix_ready_percent;
     int              pix_burst;
     bit              pix_hold;
@@ -130,7 +131,7 @@ module sloe_pxp_tb;
 
     task automatic fail(string text);
         errors++;
-        if (errors <= 20) $display("ERROR at %0t (cycle %0d): %s", $time, cycle, text);
+        if (errors <= 20) $display("ERROR at %0t (cycle %0d): %s", $realtime, cycle, text);
     endtask
 
     // ------------------------------------------------------------------------
@@ -191,9 +192,9 @@ module sloe_pxp_tb;
 
         // Blender ready
         case (pix_mode)
-            0: pix_ready = 1'b1;
-            1: pix_ready = int'($urandom_range(99, 0)) < pix_ready_percent;
-            2: pix_ready = 1'b0;
+            READY_HIGH:   pix_ready = 1'b1;
+            READY_RANDOM: pix_ready = int'($urandom_range(99, 0)) < pix_ready_percent;
+            READY_LOW:    pix_ready = 1'b0;
             default: begin
                 if (pix_burst > 0) begin
                     pix_burst--;
@@ -218,7 +219,7 @@ module sloe_pxp_tb;
     // ------------------------------------------------------------------------
 
     always @(negedge clk) begin
-        if (busy() && pix_mode != 2 && cycle - last_progress > WATCHDOG_CYCLES) begin
+        if (busy() && pix_mode != READY_LOW && cycle - last_progress > WATCHDOG_CYCLES) begin
             fail("no packet moved on either link for too long");
             end_run();
         end
@@ -391,7 +392,7 @@ module sloe_pxp_tb;
         bit [95:0] pixels [4];
 
         // Every third seed stalls the blender in long bursts
-        pix_mode             = seed % 3 == 0 ? 3 : 1;
+        pix_mode             = seed % 3 == 0 ? READY_BURSTS : READY_RANDOM;
         pix_ready_percent    = $urandom_range(100, 60);
         rast_gap_percent     = $urandom_range(30, 0);
         fill_gap_percent     = $urandom_range(40, 0);
@@ -458,7 +459,7 @@ module sloe_pxp_tb;
         $display("FIGURE indirect_pixel_stages_per_cycle %.3f", rate);
 
         // Larger textures from cold, and a second indirect stage on the same texel
-        pix_mode          = 1;
+        pix_mode          = READY_RANDOM;
         pix_ready_percent = 80;
         raster.texture(2, stimulus::descriptor($urandom, 3, 3, 0, 0, 0));
         raster.texture(3, stimulus::descriptor($urandom, 3, 2, 1, 1, 0));
@@ -487,7 +488,7 @@ module sloe_pxp_tb;
         int         u;
         int         v;
 
-        pix_mode          = 1;
+        pix_mode          = READY_RANDOM;
         pix_ready_percent = 90;
         extremes    = '{8'h80, 8'h7F, 8'h00, 8'hFF, 8'h81, 8'h01};
         coordinates = '{0, -1, 32767, -32768, 15, 16, -16, -17};
@@ -641,19 +642,19 @@ module sloe_pxp_tb;
         raster.stages(words);
 
         // Long stall behind a full rasterizer queue
-        pix_mode = 2;
+        pix_mode = READY_LOW;
         raster.random_quads(100);
         wait_cycles(1500);
         accepted = packets_accepted;
         wait_cycles(500);
         if (packets_accepted != accepted) fail("packets still accepted 1,500 cycles into a stall");
         if (rast_ready) fail("rast_ready high 2,000 cycles into a stall");
-        pix_mode = 0;
+        pix_mode = READY_HIGH;
         wait_drained(100000);
 
         // Random ready, then long bursts
         for (int round = 0; round < 2; round++) begin
-            pix_mode          = round == 0 ? 1 : 3;
+            pix_mode          = round == 0 ? READY_RANDOM : READY_BURSTS;
             pix_ready_percent = 30;
             rast_gap_percent  = round * 20;
             for (int q = 0; q < 150; q++) begin
@@ -692,7 +693,7 @@ module sloe_pxp_tb;
         int completed;
         int waited;
 
-        pix_mode          = 1;
+        pix_mode          = READY_RANDOM;
         pix_ready_percent = 80;
         fill_gap_percent  = 30;
 
@@ -749,7 +750,7 @@ module sloe_pxp_tb;
         int        column;
         bit [23:0] abandoned;
 
-        pix_mode         = 0;
+        pix_mode         = READY_HIGH;
         fill_gap_percent = 30;
 
         // 256 x 256 RGBA8, warm only in tile (0, 0)
@@ -854,7 +855,7 @@ module sloe_pxp_tb;
 
         for (int round = 0; round < 2; round++) begin
             rast_gap_percent  = round * 40;
-            pix_mode          = round;
+            pix_mode          = round == 0 ? READY_HIGH : READY_RANDOM;
             pix_ready_percent = 50;
             raster.random_quads(4);
             check_link_error(1'b0);
@@ -918,7 +919,7 @@ module sloe_pxp_tb;
         bit [95:0] pixels [4];
         int        cold;
 
-        pix_mode = 0;
+        pix_mode = READY_HIGH;
 
         // 512 x 512 RGBA8 for the misses, one warm RGB565 tile beside it
         raster.texture(0, stimulus::descriptor($urandom, 6, 6, 0, 0, 0));
@@ -974,7 +975,7 @@ module sloe_pxp_tb;
         wait_drained(200000);
 
         // Every slot busy, the last stage reads the rasterized colour
-        pix_mode          = 1;
+        pix_mode          = READY_RANDOM;
         pix_ready_percent = 40;
         for (int n = 0; n < 16; n++) words[n] = stimulus::random_stage(1'b0, 0, 1'b0, 0, 1'b0);
         for (int n = 0; n < 5; n++) words[n][5:0] = {3'd1, 3'd0};
@@ -1005,6 +1006,7 @@ module sloe_pxp_tb;
         void'($value$plusargs("test=%s", test_name));
         void'($value$plusargs("seed=%d", seed));
         void'($urandom(seed));
+        $timeformat(-9, 1, " ns", 0);
         drive_delay  = clk_period / 8.0;
         action_delay = clk_period / 4.0;
 
@@ -1017,7 +1019,7 @@ module sloe_pxp_tb;
         last_progress        = 0;
         rast_taken           = 1'b0;
         rast_gap_percent     = 0;
-        pix_mode             = 0;
+        pix_mode             = READY_HIGH;
         pix_ready_percent    = 100;
         pix_burst            = 0;
         pix_hold             = 1'b0;
@@ -1028,8 +1030,8 @@ module sloe_pxp_tb;
 
         clk        = 1'b0;
         mclk       = 1'b0;
-        rst_n      = 1'b0;
-        mrst_n     = 1'b0;
+        rst_n      = 1'b1;
+        mrst_n     = 1'b1;
         rast_valid = 1'b0;
         rast_kind  = '0;
         rast_data  = '0;
@@ -1042,6 +1044,11 @@ module sloe_pxp_tb;
             forever #(clk_period / 2.0) clk = ~clk;
             forever #(mclk_period / 2.0) mclk = ~mclk;
         join_none
+
+        // Both resets fall after time zero, so flops that start at random see an edge
+        #(1.0);
+        rst_n  = 1'b0;
+        mrst_n = 1'b0;
 
         $display("test %s, seed %0d, clk %.3f ns, mclk %.3f ns", test_name, seed, clk_period, mclk_period);
         wait_cycles(8);

@@ -242,6 +242,7 @@ module texture_unit_tb;
     int     texels_checked;
     int     issue_percent;
     int     max_active;
+    logic   start_in_reset;
     int     errors;
     string  test;
 
@@ -339,6 +340,16 @@ module texture_unit_tb;
                 parked[c]     = 1'b0;
                 done[c]       = 2'b00;
                 last_issue[c] = -100;
+            end
+
+            // Jobs ready at release, so the first cycle after reset issues
+            if (start_in_reset) begin
+                for (int c = 0; c < CONTEXTS; c++) begin
+                    if (texels_due[c] == 0 && jobs_started < jobs_wanted) begin
+                        start_job(c);
+                        last_issue[c] = -100;
+                    end
+                end
             end
         end else begin
             cycle++;
@@ -505,10 +516,22 @@ module texture_unit_tb;
         wait_beats(beats);
         #1.3;
         rst_n = 1'b0;
+        drop_jobs();
         clock_cycles($urandom_range(6, 1));
         #0.7;
         rst_n = 1'b1;
+    endtask
+
+    task automatic both_resets_during_fill(int beats);
+        wait_beats(beats);
+        #1.9;
+        rst_n  = 1'b0;
+        mrst_n = 1'b0;
         drop_jobs();
+        clock_cycles($urandom_range(6, 1));
+        #0.3;
+        rst_n  = 1'b1;
+        mrst_n = 1'b1;
     endtask
 
     task automatic memory_reset_during_fill(int beats);
@@ -545,6 +568,7 @@ module texture_unit_tb;
         texels_checked   = 0;
         issue_percent    = 90;
         max_active       = CONTEXTS;
+        start_in_reset   = 1'b0;
         errors           = 0;
         coord_mode       = COORD_RANDOM;
         for (int c = 0; c < CONTEXTS; c++) begin
@@ -599,15 +623,19 @@ module texture_unit_tb;
             default: begin
                 random_descriptors(7);
                 random_stages(8, 50);
-                coord_mode = COORD_RANDOM;
+                coord_mode    = COORD_RANDOM;
+                issue_percent = 100;
             end
         endcase
 
         if (test == "first") begin
-            // Memory always ready, so transfers can fall in the first cycle
-            ready_percent = 100;
-            valid_percent = 100;
-            latency_max   = 0;
+            // Memory always ready and jobs waiting, so transfers and issues
+            // fall in the first cycle after each reset
+            ready_percent  = 100;
+            valid_percent  = 100;
+            latency_max    = 0;
+            issue_percent  = 100;
+            start_in_reset = 1'b1;
         end
 
         #(3 * CLK_PERIOD);
@@ -617,17 +645,18 @@ module texture_unit_tb;
 
         case (test)
             "resets", "first": begin
-                for (int round = 0; round < 12; round++) begin
+                for (int round = 0; round < 16; round++) begin
                     jobs_wanted = jobs_started + 40;
                     fork
                         begin
-                            case (round % 3)
-                                0: core_reset_during_fill($urandom_range(30));
-                                1: memory_reset_during_fill($urandom_range(30));
+                            case (round % 4)
+                                0: core_reset_during_fill($urandom_range(32));
+                                1: memory_reset_during_fill($urandom_range(32));
+                                2: both_resets_during_fill($urandom_range(32));
                                 default: begin
                                     fork
-                                        core_reset_during_fill($urandom_range(30));
-                                        memory_reset_during_fill($urandom_range(30));
+                                        core_reset_during_fill($urandom_range(32));
+                                        memory_reset_during_fill($urandom_range(32));
                                     join
                                 end
                             endcase
