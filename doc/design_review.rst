@@ -7,10 +7,9 @@ by reviewers who had no part in it and were given only the requirements and the
 plan. They worked concrete cases through its data flow, limits, errors, resets
 and floorplan, recomputed its budgets, and reported only faults that they could
 show with a failing case (O for ordinary operation, E for limits and errors, B
-for budgets). A second review covered the microarchitecture decided after the
-plan, with its fill owner protocol, reorder-buffer
-reservation, slot release, reset handling and B-stepping provisions (R). The
-fixes are part of the sloe-pxp specification.
+for budgets). A second reading of the plan added five cases (R), each of which
+was taken through the design as built. The fixes are part of the sloe-pxp
+specification.
 
 The following table gives each finding with its failing case, its severity,
 the fix or the reason for none, and the testbench run, flow check or protocol
@@ -33,34 +32,37 @@ model that covers it.
      - A reorder buffer of 16 entries, reserved in arrival order at the first
        issue of a last stage and kept through cancels, replays and split lanes.
        Replays are never held back for order.
-     - ``order_replay`` (last-stage miss), ``model/lookup_pipeline.m``
+     - ``order`` (last-stage miss), ``model/lookup_pipeline.m``
    * - O2
      - At S = 1 each pair wrote both coordinate sets through the single write
        port of each coordinate macro. Pairs entered only every second cycle and
        the rate halved.
      - Serious
      - Only the coordinate sets that the stage words use are written, and
-       register 4 only when a stage reads it.
-     - ``workload``
+       register 4 only when a stage reads it. At S = 2 with both sets and
+       register 4 in use the two write ports are then busy in every cycle, and
+       the rate measured 1.871. A two-entry buffer for register-4 writes in the
+       input unit restores 2.000.
+     - ``workload`` (S = 1, and S = 2 with both sets and register 4)
    * - O3
      - An indirect offset map and its main texture, sampled at the same
        coordinates, fell in the same sets and evicted each other's lines in
        each stage.
      - Serious
      - The set index is XORed with an offset taken from the descriptor number.
-     - ``two_textures``
+     - ``indirect``
    * - O4
      - A config packet between the two pairs of a quad hangs the link.
      - Minor
      - Merged with E2.
-     - ``protocol_errors``
+     - ``link_errors``
    * - E1
      - The fault of O1, found independently, with the further case of a
        cancelled last stage that returned its output credit while younger
        results held all credits.
      - Serious
      - As O1. An entry is kept through cancels.
-     - ``order_replay`` (last-stage miss), ``model/lookup_pipeline.m``
+     - ``order`` (last-stage miss), ``model/lookup_pipeline.m``
    * - E2
      - A config write after a first pair waited for the open quad to finish,
        while that quad's second pair queued behind the write. ``rast_ready``
@@ -69,7 +71,7 @@ model that covers it.
      - Config packets come only between whole quads. A protocol error drops the
        open quad or the stray pair, sets ``LINK_ERROR`` and takes the new packet
        as usual.
-     - ``protocol_errors``
+     - ``link_errors``
    * - E3
      - A memory reset in the middle of a fill let the channel take the rest of
        the old line as the first beats of its next line and mark a tag valid
@@ -123,7 +125,7 @@ model that covers it.
      - Fill owner protocol. Only the owner causes fills, it takes its lanes one
        at a time and keeps those completed, and ownership passes in
        round-robin order.
-     - ``order_replay`` (three-pair livelock), ``model/lookup_pipeline.m``
+     - ``order`` (three-pair livelock), ``model/lookup_pipeline.m``
    * - R2
      - A slot released when its last stages first issued could be given to a
        new quad whose rasterized colour overwrote register 4 before a replayed
@@ -131,7 +133,7 @@ model that covers it.
      - Serious
      - A slot is released only after both pairs' last stages have completed in
        both lanes and passed C1.
-     - ``order_replay`` (16 busy slots, register 4)
+     - ``order`` (16 busy slots, register 4)
    * - R3
      - The asynchronous assertion of one reset changed the outputs of the fill
        engine or the channel's ``clk`` half between edges, while the other
@@ -157,4 +159,4 @@ model that covers it.
      - Serious
      - The initial-value rule is decided from the stage words alone. Stage n
        reads ``INIT[r]`` unless a stage before n has DEST = r.
-     - ``order_replay`` (half-quad replay with ``INIT``)
+     - ``order`` (half-quad replay with ``INIT``)
