@@ -503,15 +503,21 @@ macros, lies within 150 um of each spare type.
 11 Size
 =======
 
-The planned estimate is about 32,000 instances, about 10,000 of them flip-flops,
-with ``LANES`` = 2. It is an estimate of the plan and will be replaced here by
-the synthesized count, from which the core of section 12 is sized again.
+The plan estimated about 32,000 instances with ``LANES`` = 2. The first
+synthesis of the full RTL (run 002) gave 67,391 cells of 0.97 mm2 once ABC's
+buffers are set aside, 8,848 of them flip-flops. The planned size is
+corrected to that count, and ``LANES`` stays at 2, since the logic beside the
+flops (the per-context scoreboard, the reorder buffer, the indirect offsets and
+the configuration read-back) is what grew, not the lanes. Scan replacement
+adds 14.5 um2 a flip-flop and tie cells for the reset pins of flip-flops
+without a reset add about 0.07 mm2, so the floorplan holds 1.18 mm2 of cells
+and spare cells.
 
 12 Derived sizes and margins
 ============================
 
-The following table derives the main sizes and margins. Rows marked as
-estimates rest on the planned cell area of section 11. The macro sizes come
+The following table derives the main sizes and margins from the first
+synthesis of section 11. The macro sizes come
 from the kit's LEF and the SRAM access time from the kit's slow-corner Liberty.
 
 ==============================  ========================================================  ==========================
@@ -520,14 +526,13 @@ Quantity                        Derivation                                      
 Single-port macros              8 x 416.64 x 118.78 um                                    0.396 mm2
 Two-port macros                 8 x 702.83 x 136.97 um                                    0.770 mm2
 All macros                      Sum                                                       1.17 mm2
-Standard cells (estimate)       10,000 scan flops (0.63 mm2), logic, hold buffers on      0.85 mm2
-                                macro inputs, spare cells
-Core area (estimate)            (0.85 + 1.17) / 0.52                                      3.88 mm2
-Outline                         1.6 : 1 on the core area                                  2,490 x 1,560 um (1.596)
-Pin pitch                       2,490 um / 393 pins                                       6.3 um, 13 tracks of 0.48 um
-Spare cluster                   40.8 um of row (with ``sg13g2_sdfrbp_1``) x 3.78 um       154 um2
-Spare share (estimate)          190 x 154 um2 / 0.85 mm2                                  3.4 %
-Spare pitch (estimate)          Square root of 3.88 mm2 / 190                             143 um
+Standard cells                  First synthesis with scan, ties and spare cells           1.18 mm2
+Core area                       (1.18 + 1.17) / 0.52                                      4.52 mm2
+Outline                         1.6 : 1 on the core area, whole sites and rows            2,688.48 x 1,682.10 um
+Pin pitch                       2,688 um / 393 pins                                       6.8 um, 14 tracks of 0.48 um
+Spare cluster                   Two scan flops and the eight other types                  See run 002
+Spare share                     Measured at the floorplan (run 002)                       3.29 %
+Spare pitch                     Clusters along the band edges                             145 um or less
 ``clk`` path budget             (7.407 - 0.22) ns / 1.05 derate                           6.84 ns
 ``mclk`` path budget            (10.0 - 0.3) ns / 1.05 derate                             9.24 ns
 SRAM read access                Slow corner, 5.13 to 5.44 ns over the Liberty tables      About 5.2 ns
