@@ -13,6 +13,7 @@ module color_file (
     output       [87:0] read_x,
     output       [87:0] read_y,
 
+    input               wb_next,
     input               wb_valid,
     input        [7:0]  wb_addr,
     input        [1:0]  wb_lanes,
@@ -31,21 +32,14 @@ module color_file (
     logic [7:0]  x_addr;
     logic        y_enable;
     logic [7:0]  y_addr;
-    logic        write_enable;
-    logic [7:0]  write_addr;
-    logic [95:0] write_data;
-    logic [95:0] write_mask;
 
-    // Write-back has priority; the input unit only asks when port B is free
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            x_enable     <= 1'b0;
-            y_enable     <= 1'b0;
-            write_enable <= 1'b0;
+            x_enable <= 1'b0;
+            y_enable <= 1'b0;
         end else begin
-            x_enable     <= read_enable_x;
-            y_enable     <= read_enable_y;
-            write_enable <= wb_valid || reg4_valid;
+            x_enable <= read_enable_x;
+            y_enable <= read_enable_y;
         end
     end
 
@@ -56,15 +50,67 @@ module color_file (
         if (read_enable_y) begin
             y_addr <= read_addr_y;
         end
-        if (wb_valid) begin
-            write_addr <= wb_addr;
-            write_data <= {8'h00, wb_data};
-            write_mask <= {8'h00, {44{wb_lanes[1]}}, {44{wb_lanes[0]}}};
-        end else if (reg4_valid) begin
-            write_addr <= reg4_addr;
-            write_data <= {8'h00, reg4_data};
-            write_mask <= {8'h00, {88{1'b1}}};
+    end
+
+    // Port B has one set of registers per copy, because the two copies lie
+    // in rows on either side of the combiner band. Write-back has priority,
+    // and the input unit only asks when port B is free. The choice is taken
+    // from four registers per copy, loaded a cycle ahead.
+    logic        write_enable [2];
+    logic [7:0]  write_addr   [2];
+    logic [95:0] write_data   [2];
+    logic [95:0] write_mask   [2];
+
+    for (genvar copy = 0; copy < 2; copy++) begin : g_write
+        logic        enable;
+        logic [3:0]  back;
+        logic [7:0]  addr;
+        logic [87:0] data;
+        logic        mask_0;
+        logic        mask_1;
+        logic        mask_2;
+        logic        mask_3;
+
+        (* keep *)
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                enable <= 1'b0;
+            end else begin
+                enable <= wb_valid || reg4_valid;
+            end
         end
+
+        for (genvar k = 0; k < 4; k++) begin : g_back
+            logic take;
+
+            (* keep *)
+            always_ff @(posedge clk) begin
+                take <= wb_next;
+            end
+
+            assign back[k] = take;
+        end
+
+        always_ff @(posedge clk) begin
+            addr        <= back[0] ? wb_addr : reg4_addr;
+            data[29:0]  <= back[1] ? wb_data[29:0]  : reg4_data[29:0];
+            data[59:30] <= back[2] ? wb_data[59:30] : reg4_data[59:30];
+            data[87:60] <= back[3] ? wb_data[87:60] : reg4_data[87:60];
+        end
+
+        // One mask register per lane and macro, lane 0 in bits 43:0
+        (* keep *)
+        always_ff @(posedge clk) begin
+            mask_0 <= !back[0] || wb_lanes[0];
+            mask_1 <= !back[0] || wb_lanes[0];
+            mask_2 <= !back[0] || wb_lanes[1];
+            mask_3 <= !back[0] || wb_lanes[1];
+        end
+
+        assign write_enable[copy] = enable;
+        assign write_addr[copy]   = addr;
+        assign write_data[copy]   = {8'h00, data};
+        assign write_mask[copy]   = {8'h00, {24{mask_3}}, {20{mask_2}}, {12{mask_1}}, {32{mask_0}}};
     end
 
     // ========================================================================
@@ -84,10 +130,10 @@ module color_file (
         .read_enable  (x_enable),
         .read_addr    (x_addr),
         .read_data    (data_a[31:0]),
-        .write_enable (write_enable),
-        .write_addr   (write_addr),
-        .write_data   (write_data[31:0]),
-        .write_mask   (write_mask[31:0])
+        .write_enable (write_enable[0]),
+        .write_addr   (write_addr[0]),
+        .write_data   (write_data[0][31:0]),
+        .write_mask   (write_mask[0][31:0])
     );
 
     ram_2p_256x32 u_color_a1 (
@@ -95,10 +141,10 @@ module color_file (
         .read_enable  (x_enable),
         .read_addr    (x_addr),
         .read_data    (data_a[63:32]),
-        .write_enable (write_enable),
-        .write_addr   (write_addr),
-        .write_data   (write_data[63:32]),
-        .write_mask   (write_mask[63:32])
+        .write_enable (write_enable[0]),
+        .write_addr   (write_addr[0]),
+        .write_data   (write_data[0][63:32]),
+        .write_mask   (write_mask[0][63:32])
     );
 
     ram_2p_256x32 u_color_a2 (
@@ -106,10 +152,10 @@ module color_file (
         .read_enable  (x_enable),
         .read_addr    (x_addr),
         .read_data    (data_a[95:64]),
-        .write_enable (write_enable),
-        .write_addr   (write_addr),
-        .write_data   (write_data[95:64]),
-        .write_mask   (write_mask[95:64])
+        .write_enable (write_enable[0]),
+        .write_addr   (write_addr[0]),
+        .write_data   (write_data[0][95:64]),
+        .write_mask   (write_mask[0][95:64])
     );
 
     ram_2p_256x32 u_color_b0 (
@@ -117,10 +163,10 @@ module color_file (
         .read_enable  (y_enable),
         .read_addr    (y_addr),
         .read_data    (data_b[31:0]),
-        .write_enable (write_enable),
-        .write_addr   (write_addr),
-        .write_data   (write_data[31:0]),
-        .write_mask   (write_mask[31:0])
+        .write_enable (write_enable[1]),
+        .write_addr   (write_addr[1]),
+        .write_data   (write_data[1][31:0]),
+        .write_mask   (write_mask[1][31:0])
     );
 
     ram_2p_256x32 u_color_b1 (
@@ -128,10 +174,10 @@ module color_file (
         .read_enable  (y_enable),
         .read_addr    (y_addr),
         .read_data    (data_b[63:32]),
-        .write_enable (write_enable),
-        .write_addr   (write_addr),
-        .write_data   (write_data[63:32]),
-        .write_mask   (write_mask[63:32])
+        .write_enable (write_enable[1]),
+        .write_addr   (write_addr[1]),
+        .write_data   (write_data[1][63:32]),
+        .write_mask   (write_mask[1][63:32])
     );
 
     ram_2p_256x32 u_color_b2 (
@@ -139,10 +185,10 @@ module color_file (
         .read_enable  (y_enable),
         .read_addr    (y_addr),
         .read_data    (data_b[95:64]),
-        .write_enable (write_enable),
-        .write_addr   (write_addr),
-        .write_data   (write_data[95:64]),
-        .write_mask   (write_mask[95:64])
+        .write_enable (write_enable[1]),
+        .write_addr   (write_addr[1]),
+        .write_data   (write_data[1][95:64]),
+        .write_mask   (write_mask[1][95:64])
     );
 
     // ========================================================================
@@ -151,9 +197,9 @@ module color_file (
 
     always_ff @(posedge clk) begin
         if (rst_n) begin
-            assert (!(x_enable && write_enable && x_addr == write_addr))
+            assert (!(x_enable && write_enable[0] && x_addr == write_addr[0]))
                 else $error("colour copy A read and write meet on one word");
-            assert (!(y_enable && write_enable && y_addr == write_addr))
+            assert (!(y_enable && write_enable[1] && y_addr == write_addr[1]))
                 else $error("colour copy B read and write meet on one word");
         end
     end

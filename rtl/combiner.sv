@@ -21,9 +21,6 @@ module combiner
     input  [3:0]                        lk_stage,
     input  [1:0]                        lk_done,
 
-    output [4:0]                        rob_lookup_context,
-    input  [3:0]                        rob_lookup_index,
-
     output logic                        read_enable_x,
     output logic [7:0]                  read_addr_x,
     output logic                        read_enable_y,
@@ -39,13 +36,13 @@ module combiner
     input  [31:0]                       texel_l0,
     input  [31:0]                       texel_l1,
 
+    output logic                        wb_next,
     output logic                        wb_valid,
     output logic [7:0]                  wb_addr,
     output logic [1:0]                  wb_lanes,
     output logic [87:0]                 wb_data,
 
     output logic                        result_valid,
-    output logic [3:0]                  result_rob,
     output logic                        result_pair,
     output logic [1:0]                  result_lanes,
     output       [63:0]                 result_pixels,
@@ -81,55 +78,26 @@ module combiner
     logic [3:0] stage    [6:12];
     logic [1:0] lanes    [6:14];
     logic       last     [7:14];
-    logic [3:0] rob      [7:14];
-    logic [1:0] x_source [7:10];
-    logic [1:0] y_source [7:10];
-    logic [1:0] x_reg    [7:10];
-    logic [1:0] y_reg    [7:10];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             for (int k = 6; k <= 14; k++) begin
                 valid[k] <= 1'b0;
             end
+            busy <= 1'b0;
         end else begin
             valid[6] <= lk_valid && lk_done != 2'b00;
             for (int k = 7; k <= 14; k++) begin
                 valid[k] <= valid[k-1];
             end
+            busy <= lk_valid && lk_done != 2'b00;
+            for (int k = 6; k <= 13; k++) begin
+                if (valid[k]) begin
+                    busy <= 1'b1;
+                end
+            end
         end
     end
-
-    // Register sources by the initial-value rule
-    logic [2:0] reg_x_6;
-    logic [2:0] reg_y_6;
-    logic [3:0] written_6;
-    logic [1:0] x_source_6;
-    logic [1:0] y_source_6;
-
-    always_comb begin
-        reg_x_6   = word[stage[6]][REG_X_LSB +: 3];
-        reg_y_6   = word[stage[6]][REG_Y_LSB +: 3];
-        written_6 = written_before[stage[6]*4 +: 4];
-
-        if (reg_x_6 == 3'd4 || (!reg_x_6[2] && written_6[reg_x_6[1:0]])) begin
-            x_source_6 = SOURCE_FILE;
-        end else if (!reg_x_6[2]) begin
-            x_source_6 = SOURCE_INIT;
-        end else begin
-            x_source_6 = SOURCE_ZERO;
-        end
-
-        if (reg_y_6 == 3'd4 || (!reg_y_6[2] && written_6[reg_y_6[1:0]])) begin
-            y_source_6 = SOURCE_FILE;
-        end else if (!reg_y_6[2]) begin
-            y_source_6 = SOURCE_INIT;
-        end else begin
-            y_source_6 = SOURCE_ZERO;
-        end
-    end
-
-    assign rob_lookup_context = {slot[6], pair[6]};
 
     always_ff @(posedge clk) begin
         slot[6]  <= lk_slot;
@@ -147,67 +115,164 @@ module combiner
             lanes[k] <= lanes[k-1];
         end
 
-        last[7]     <= stage[6] == last_stage;
-        rob[7]      <= rob_lookup_index;
-        x_source[7] <= x_source_6;
-        y_source[7] <= y_source_6;
-        x_reg[7]    <= reg_x_6[1:0];
-        y_reg[7]    <= reg_y_6[1:0];
-
+        last[7] <= stage[6] == last_stage;
         for (int k = 8; k <= 14; k++) begin
             last[k] <= last[k-1];
-            rob[k]  <= rob[k-1];
+        end
+    end
+
+    // ========================================================================
+    // Stage fields
+    // ========================================================================
+
+    // One lookup of every field in P6, from a one-hot copy of the stage
+    logic [STAGES-1:0] stage_select;
+
+    always_ff @(posedge clk) begin
+        for (int n = 0; n < STAGES; n++) begin
+            stage_select[n] <= lk_stage == 4'(n);
+        end
+    end
+
+    logic [2:0] reg_x_6;
+    logic [2:0] reg_y_6;
+    logic [3:0] written_6;
+    logic [2:0] sel_a_6;
+    logic [2:0] sel_b_6;
+    logic [2:0] sel_c_6;
+    logic [2:0] sel_d_6;
+    logic [1:0] ksel_6;
+    logic [1:0] bias_6;
+    logic [1:0] scale_6;
+    logic       clamp_6;
+    logic [1:0] dest_6;
+
+    always_comb begin
+        reg_x_6   = '0;
+        reg_y_6   = '0;
+        written_6 = '0;
+        sel_a_6   = '0;
+        sel_b_6   = '0;
+        sel_c_6   = '0;
+        sel_d_6   = '0;
+        ksel_6    = '0;
+        bias_6    = '0;
+        scale_6   = '0;
+        clamp_6   = '0;
+        dest_6    = '0;
+        for (int n = 0; n < STAGES; n++) begin
+            if (stage_select[n]) begin
+                reg_x_6   = reg_x_6   | word[n][REG_X_LSB +: 3];
+                reg_y_6   = reg_y_6   | word[n][REG_Y_LSB +: 3];
+                written_6 = written_6 | written_before[n*4 +: 4];
+                sel_a_6   = sel_a_6   | word[n][SEL_A_LSB +: 3];
+                sel_b_6   = sel_b_6   | word[n][SEL_B_LSB +: 3];
+                sel_c_6   = sel_c_6   | word[n][SEL_C_LSB +: 3];
+                sel_d_6   = sel_d_6   | word[n][SEL_D_LSB +: 3];
+                ksel_6    = ksel_6    | word[n][KSEL_LSB +: 2];
+                bias_6    = bias_6    | word[n][BIAS_LSB +: 2];
+                scale_6   = scale_6   | word[n][SCALE_LSB +: 2];
+                clamp_6   = clamp_6   | word[n][CLAMP_BIT];
+                dest_6    = dest_6    | word[n][DEST_LSB +: 2];
+            end
+        end
+    end
+
+    logic [2:0] reg_x    [7:8];
+    logic [2:0] reg_y    [7:8];
+    logic [3:0] written  [7:7];
+    logic [2:0] sel_a    [7:8];
+    logic [2:0] sel_b    [7:8];
+    logic [2:0] sel_c    [7:8];
+    logic [2:0] sel_d    [7:8];
+    logic [1:0] ksel     [7:8];
+    logic [1:0] bias     [7:10];
+    logic [1:0] scale    [7:11];
+    logic       clamp    [7:11];
+    logic [1:0] dest     [7:12];
+    logic [1:0] x_source [8:8];
+    logic [1:0] y_source [8:8];
+    logic [1:0] x_source_7;
+    logic [1:0] y_source_7;
+
+    always_ff @(posedge clk) begin
+        reg_x[7]   <= reg_x_6;
+        reg_y[7]   <= reg_y_6;
+        written[7] <= written_6;
+        sel_a[7]   <= sel_a_6;
+        sel_b[7]   <= sel_b_6;
+        sel_c[7]   <= sel_c_6;
+        sel_d[7]   <= sel_d_6;
+        ksel[7]    <= ksel_6;
+        bias[7]    <= bias_6;
+        scale[7]   <= scale_6;
+        clamp[7]   <= clamp_6;
+        dest[7]    <= dest_6;
+
+        sel_a[8] <= sel_a[7];
+        sel_b[8] <= sel_b[7];
+        sel_c[8] <= sel_c[7];
+        sel_d[8] <= sel_d[7];
+        ksel[8]  <= ksel[7];
+        reg_x[8] <= reg_x[7];
+        reg_y[8] <= reg_y[7];
+        for (int k = 8; k <= 10; k++) begin
+            bias[k] <= bias[k-1];
+        end
+        for (int k = 8; k <= 11; k++) begin
+            scale[k] <= scale[k-1];
+            clamp[k] <= clamp[k-1];
+        end
+        for (int k = 8; k <= 12; k++) begin
+            dest[k] <= dest[k-1];
         end
 
-        for (int k = 8; k <= 10; k++) begin
-            x_source[k] <= x_source[k-1];
-            y_source[k] <= y_source[k-1];
-            x_reg[k]    <= x_reg[k-1];
-            y_reg[k]    <= y_reg[k-1];
+        x_source[8] <= x_source_7;
+        y_source[8] <= y_source_7;
+    end
+
+    // Register sources by the initial-value rule
+    always_comb begin
+        if (reg_x[7] == 3'd4 || (!reg_x[7][2] && written[7][reg_x[7][1:0]])) begin
+            x_source_7 = SOURCE_FILE;
+        end else if (!reg_x[7][2]) begin
+            x_source_7 = SOURCE_INIT;
+        end else begin
+            x_source_7 = SOURCE_ZERO;
+        end
+
+        if (reg_y[7] == 3'd4 || (!reg_y[7][2] && written[7][reg_y[7][1:0]])) begin
+            y_source_7 = SOURCE_FILE;
+        end else if (!reg_y[7][2]) begin
+            y_source_7 = SOURCE_INIT;
+        end else begin
+            y_source_7 = SOURCE_ZERO;
         end
     end
 
     // Colour file read, address registered in the colour file for C0
-    assign read_enable_x = valid[7] && x_source[7] == SOURCE_FILE;
-    assign read_enable_y = valid[7] && y_source[7] == SOURCE_FILE;
-    assign read_addr_x   = {slot[7], pair[7], word[stage[7]][REG_X_LSB +: 3]};
-    assign read_addr_y   = {slot[7], pair[7], word[stage[7]][REG_Y_LSB +: 3]};
-
-    // ========================================================================
-    // Lane data path
-    // ========================================================================
-
-    logic [2:0] sel_a_10;
-    logic [2:0] sel_b_10;
-    logic [2:0] sel_c_10;
-    logic [2:0] sel_d_10;
-    logic [1:0] ksel_10;
-    logic [1:0] bias_11;
-    logic [1:0] scale_12;
-    logic       clamp_12;
-    logic [1:0] dest_12;
-    logic       round;
-
-    // Each field is looked up a cycle ahead of its use
-    always_ff @(posedge clk) begin
-        sel_a_10 <= word[stage[9]][SEL_A_LSB +: 3];
-        sel_b_10 <= word[stage[9]][SEL_B_LSB +: 3];
-        sel_c_10 <= word[stage[9]][SEL_C_LSB +: 3];
-        sel_d_10 <= word[stage[9]][SEL_D_LSB +: 3];
-        ksel_10  <= word[stage[9]][KSEL_LSB +: 2];
-        bias_11  <= word[stage[10]][BIAS_LSB +: 2];
-        scale_12 <= word[stage[11]][SCALE_LSB +: 2];
-        clamp_12 <= word[stage[11]][CLAMP_BIT];
-        dest_12  <= word[stage[11]][DEST_LSB +: 2];
-    end
+    assign read_enable_x = valid[7] && x_source_7 == SOURCE_FILE;
+    assign read_enable_y = valid[7] && y_source_7 == SOURCE_FILE;
+    assign read_addr_x   = {slot[7], pair[7], reg_x[7]};
+    assign read_addr_y   = {slot[7], pair[7], reg_y[7]};
 
     // Rounding input of the lerp, tied low in this stepping
+    logic round;
+
     tie_low u_round_tie (
         .value (round)
     );
 
+    // Full adders across a word: sum in the upper half, carry in the lower
+    function automatic logic [43:0] compress(input logic [21:0] x, input logic [21:0] y, input logic [21:0] z);
+        logic [21:0] sum;
+        logic [21:0] carry;
+        sum   = x ^ y ^ z;
+        carry = ((x & y) | (x & z) | (y & z)) << 1;
+        return {sum, carry};
+    endfunction
+
     logic [COLOR_BITS-1:0] lane_result [LANES];
-    logic [31:0]           lane_pixel  [LANES];
 
     for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
 
@@ -238,29 +303,92 @@ module combiner
             texel   <= (lane == 0) ? texel_l0 : texel_l1;
         end
 
-        // C2 operand select
-        logic [COLOR_BITS-1:0] operand_x;
-        logic [COLOR_BITS-1:0] operand_y;
+        logic bias_up;
+        logic bias_down;
 
-        always_comb begin
-            case (x_source[10])
-                SOURCE_FILE: operand_x = color_x;
-                SOURCE_INIT: operand_x = initial_value[x_reg[10]];
-                default:     operand_x = '0;
-            endcase
-            case (y_source[10])
-                SOURCE_FILE: operand_y = color_y;
-                SOURCE_INIT: operand_y = initial_value[y_reg[10]];
-                default:     operand_y = '0;
-            endcase
+        (* keep *)
+        always_ff @(posedge clk) begin
+            bias_up   <= bias[10] == 2'd1;
+            bias_down <= bias[10] == 2'd2;
         end
 
-        logic signed [10:0] a_11    [4];
-        logic signed [11:0] diff_11 [4];
-        logic        [7:0]  c_11    [4];
-        logic signed [10:0] d_11    [4];
+        logic [31:0] pixel_13;
+        logic [31:0] transport;
 
-        for (genvar ch = 0; ch < 4; ch++) begin : g_select
+        for (genvar ch = 0; ch < 4; ch++) begin : g_channel
+
+            // ================================================================
+            // C2 operand select
+            // ================================================================
+
+            // Every channel has its own copy of the fields from P9 on, as
+            // the channels of a lane lie along the width of the colour rows.
+            // Selects are decoded to one-hot, and initial values and the
+            // constant are looked up, a cycle ahead of their use.
+            logic [2:0] sel_a_9;
+            logic [2:0] sel_b_9;
+            logic [2:0] sel_c_9;
+            logic [2:0] sel_d_9;
+            logic [1:0] x_source_9;
+            logic [1:0] y_source_9;
+            logic [3:0] x_pick_9;
+            logic [3:0] y_pick_9;
+            logic [3:0] k_pick_9;
+
+            (* keep *)
+            always_ff @(posedge clk) begin
+                sel_a_9    <= sel_a[8];
+                sel_b_9    <= sel_b[8];
+                sel_c_9    <= sel_c[8];
+                sel_d_9    <= sel_d[8];
+                x_source_9 <= x_source[8];
+                y_source_9 <= y_source[8];
+                x_pick_9   <= (x_source[8] == SOURCE_INIT) ? 4'd1 << reg_x[8][1:0] : 4'd0;
+                y_pick_9   <= (y_source[8] == SOURCE_INIT) ? 4'd1 << reg_y[8][1:0] : 4'd0;
+                k_pick_9   <= 4'd1 << ksel[8];
+            end
+
+            logic [10:0] x_initial_9;
+            logic [10:0] y_initial_9;
+            logic [10:0] constant_9;
+
+            always_comb begin
+                x_initial_9 = '0;
+                y_initial_9 = '0;
+                constant_9  = '0;
+                for (int r = 0; r < 4; r++) begin
+                    x_initial_9 = x_initial_9 | (x_pick_9[r] ? initial_value[r][ch*CHANNEL_BITS +: CHANNEL_BITS] : 11'd0);
+                    y_initial_9 = y_initial_9 | (y_pick_9[r] ? initial_value[r][ch*CHANNEL_BITS +: CHANNEL_BITS] : 11'd0);
+                    constant_9  = constant_9  | (k_pick_9[r] ? constant[r][ch*CHANNEL_BITS +: CHANNEL_BITS] : 11'd0);
+                end
+            end
+
+            logic [7:0]  select_a;
+            logic [7:0]  select_b;
+            logic [7:0]  select_c;
+            logic [7:0]  select_d;
+            logic        x_file;
+            logic        y_file;
+            logic [10:0] x_initial;
+            logic [10:0] y_initial;
+            logic [10:0] constant_k;
+            logic [3:0]  scale_by;
+            logic        clamp_pixel;
+
+            (* keep *)
+            always_ff @(posedge clk) begin
+                select_a    <= 8'd1 << sel_a_9;
+                select_b    <= 8'd1 << sel_b_9;
+                select_c    <= 8'd1 << sel_c_9;
+                select_d    <= 8'd1 << sel_d_9;
+                x_file      <= x_source_9 == SOURCE_FILE;
+                y_file      <= y_source_9 == SOURCE_FILE;
+                x_initial   <= x_initial_9;
+                y_initial   <= y_initial_9;
+                constant_k  <= constant_9;
+                scale_by    <= 4'd1 << scale[11];
+                clamp_pixel <= clamp[11];
+            end
 
             logic        [10:0] source [8];
             logic signed [10:0] a;
@@ -270,55 +398,91 @@ module combiner
             logic        [7:0]  c_clamped;
 
             assign source[0] = 11'd0;
-            assign source[1] = operand_x[ch*CHANNEL_BITS +: CHANNEL_BITS];
-            assign source[2] = operand_y[ch*CHANNEL_BITS +: CHANNEL_BITS];
+            assign source[1] = x_file ? color_x[ch*CHANNEL_BITS +: CHANNEL_BITS] : x_initial;
+            assign source[2] = y_file ? color_y[ch*CHANNEL_BITS +: CHANNEL_BITS] : y_initial;
             assign source[3] = {3'b000, texel[ch*8 +: 8]};
-            assign source[4] = constant[ksel_10][ch*CHANNEL_BITS +: CHANNEL_BITS];
+            assign source[4] = constant_k;
             assign source[5] = 11'd255;
             assign source[6] = 11'd128;
             assign source[7] = {3'b000, texel[31:24]};
 
-            assign a = source[sel_a_10];
-            assign b = source[sel_b_10];
-            assign c = source[sel_c_10];
-            assign d = source[sel_d_10];
+            always_comb begin
+                a = '0;
+                b = '0;
+                c = '0;
+                d = '0;
+                for (int k = 0; k < 8; k++) begin
+                    a = a | (select_a[k] ? source[k] : 11'd0);
+                    b = b | (select_b[k] ? source[k] : 11'd0);
+                    c = c | (select_c[k] ? source[k] : 11'd0);
+                    d = d | (select_d[k] ? source[k] : 11'd0);
+                end
+            end
 
             assign c_clamped = c[10] ? 8'd0 : (c[9:8] != 2'b00) ? 8'd255 : c[7:0];
 
             // The lerp is taken as 256 a + (b - a) c', so one product per channel
+            logic signed [10:0] a_11;
+            logic signed [11:0] diff_11;
+            logic        [7:0]  c_11;
+            logic signed [10:0] d_11;
+
             always_ff @(posedge lane_clk) begin
-                a_11[ch]    <= a;
-                diff_11[ch] <= 12'(b) - 12'(a);
-                c_11[ch]    <= c_clamped;
-                d_11[ch]    <= d;
+                a_11    <= a;
+                diff_11 <= 12'(b) - 12'(a);
+                c_11    <= c_clamped;
+                d_11    <= d;
             end
-        end
 
-        // C3 multiply, and a + d + bias beside it. Bits 6:0 of the product
-        // never reach the result, so they are not kept.
-        logic signed [19:7] product_12 [4];
-        logic signed [12:0] base_12    [4];
+            // ================================================================
+            // C3 multiply
+            // ================================================================
 
-        for (genvar ch = 0; ch < 4; ch++) begin : g_multiply
-
-            logic signed [12:0] bias;
+            // The product is reduced by full adders to a sum and a carry
+            // word, 22 bits wide so that their upper bits add up modulo
+            // 2^14 like the product itself. Only the low byte is added here,
+            // for its carry and for bit 7, where ROUND enters.
+            logic [21:0] partial [8];
+            logic [43:0] level_1 [2];
+            logic [43:0] level_2 [2];
+            logic [43:0] level_3;
+            logic [43:0] level_4;
+            logic [8:0]  low_byte;
 
             always_comb begin
-                case (bias_11)
-                    2'd1:    bias = 13'sd128;
-                    2'd2:    bias = -13'sd128;
-                    default: bias = 13'sd0;
-                endcase
+                for (int i = 0; i < 8; i++) begin
+                    partial[i] = c_11[i] ? (22'(diff_11) << i) : 22'd0;
+                end
+                level_1[0] = compress(partial[0], partial[1], partial[2]);
+                level_1[1] = compress(partial[3], partial[4], partial[5]);
+                level_2[0] = compress(level_1[0][43:22], level_1[0][21:0], level_1[1][43:22]);
+                level_2[1] = compress(level_1[1][21:0], partial[6], partial[7]);
+                level_3    = compress(level_2[0][43:22], level_2[0][21:0], level_2[1][43:22]);
+                level_4    = compress(level_3[43:22], level_3[21:0], level_2[1][21:0]);
+                low_byte   = 9'(level_4[29:22]) + 9'(level_4[7:0]);
             end
 
+            logic [13:0]        sum_12;
+            logic [13:0]        carry_12;
+            logic               low_carry_12;
+            logic               low_bit7_12;
+            logic signed [12:0] base_12;
+            logic signed [12:0] offset;
+
+            assign offset = bias_down ? -13'sd128 : bias_up ? 13'sd128 : 13'sd0;
+
+            // a + d + bias beside the product
             always_ff @(posedge lane_clk) begin
-                product_12[ch] <= 13'((20'(diff_11[ch]) * 20'($signed({1'b0, c_11[ch]}))) >>> 7);
-                base_12[ch]    <= 13'(a_11[ch]) + 13'(d_11[ch]) + bias;
+                sum_12       <= level_4[43:30];
+                carry_12     <= level_4[21:8];
+                low_carry_12 <= low_byte[8];
+                low_bit7_12  <= low_byte[7];
+                base_12      <= 13'(a_11) + 13'(d_11) + offset;
             end
-        end
 
-        // C4 lerp sum with ROUND at bit 7, scale and clamp
-        for (genvar ch = 0; ch < 4; ch++) begin : g_sum
+            // ================================================================
+            // C4 lerp sum, scale and clamp
+            // ================================================================
 
             logic               carry;
             logic signed [13:0] value;
@@ -326,18 +490,16 @@ module combiner
             logic signed [10:0] clamped;
 
             // ROUND is added at bit 7 of the lerp sum, which reaches bit 8 only as this carry
-            assign carry = round & product_12[ch][7];
-            assign value = 14'(base_12[ch]) + 14'($signed(product_12[ch][19:8])) + 14'(carry);
+            assign carry = round & low_bit7_12;
+            assign value = 14'(base_12) + sum_12 + carry_12 + 14'(low_carry_12) + 14'(carry);
 
             always_comb begin
-                case (scale_12)
-                    2'd1:    scaled = 16'(value) <<< 1;
-                    2'd2:    scaled = 16'(value) <<< 2;
-                    2'd3:    scaled = 16'(value >>> 1);
-                    default: scaled = 16'(value);
-                endcase
+                scaled = (scale_by[0] ? 16'(value) : 16'd0)
+                       | (scale_by[1] ? 16'(value) <<< 1 : 16'd0)
+                       | (scale_by[2] ? 16'(value) <<< 2 : 16'd0)
+                       | (scale_by[3] ? 16'(value >>> 1) : 16'd0);
 
-                if (clamp_12) begin
+                if (clamp_pixel) begin
                     if (scaled < 0) begin
                         clamped = 11'sd0;
                     end else if (scaled > 255) begin
@@ -356,19 +518,29 @@ module combiner
                 end
             end
 
-            // Either clamp range contains 0 to 255, so the pixel clamp works on the scaled value
             assign lane_result[lane][ch*CHANNEL_BITS +: CHANNEL_BITS] = clamped;
-            assign lane_pixel[lane][ch*8 +: 8] = scaled[15] ? 8'd0
-                                               : (scaled[14:8] != 7'd0) ? 8'd255
-                                               : scaled[7:0];
+
+            // ================================================================
+            // C5 result
+            // ================================================================
+
+            // The pixel clamp to 0 to 255 follows in the cycle after. Either
+            // clamp range contains 0 to 255, so it works on the scaled value.
+            logic       below_13;
+            logic       above_13;
+            logic [7:0] low_13;
+
+            always_ff @(posedge lane_clk) begin
+                below_13 <= scaled[15];
+                above_13 <= scaled[14:8] != 7'd0;
+                low_13   <= scaled[7:0];
+            end
+
+            assign pixel_13[ch*8 +: 8] = below_13 ? 8'd0 : above_13 ? 8'd255 : low_13;
         end
 
-        // C5 result and transport towards the output unit
-        logic [31:0] pixel_13;
-        logic [31:0] transport;
-
+        // Transport towards the output unit
         always_ff @(posedge lane_clk) begin
-            pixel_13  <= lane_pixel[lane];
             transport <= pixel_13;
         end
 
@@ -379,22 +551,15 @@ module combiner
     // Write-back and result
     // ========================================================================
 
+    assign wb_next  = valid[11] && !last[11];
     assign wb_valid = valid[12] && !last[12];
-    assign wb_addr  = {slot[12], pair[12], 1'b0, dest_12};
+    assign wb_addr  = {slot[12], pair[12], 1'b0, dest[12]};
     assign wb_lanes = lanes[12];
     assign wb_data  = {lane_result[1], lane_result[0]};
 
     assign result_valid = valid[14] && last[14];
-    assign result_rob   = rob[14];
     assign result_pair  = pair[14];
     assign result_lanes = lanes[14];
-
-    always_comb begin
-        busy = 1'b0;
-        for (int k = 6; k <= 14; k++) begin
-            busy = busy || valid[k];
-        end
-    end
 
     // ========================================================================
     // Assertions

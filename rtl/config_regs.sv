@@ -234,28 +234,110 @@ module config_regs
     // Register read
     // ========================================================================
 
-    logic [COLOR_BITS-1:0] read_value;
+    // A read takes three cycles. The first registers a one-hot select per
+    // register and a copy of the status word, the second one AND-OR tree per
+    // group of registers, which may lie far apart, and the third joins the
+    // groups. A write taken after the read changes its register only at the
+    // end of the second cycle, so the read still sees the value before it.
+    logic                   read_held    [2];
+    logic [7:0]             read_address [2];
+    logic [STAGES-1:0]      read_stage;
+    logic [DESCRIPTORS-1:0] read_desc;
+    logic [3:0]             read_const [2];
+    logic [3:0]             read_init  [2];
+    logic [2:0]             read_matrix;
+    logic                   read_status;
+    logic [31:0]            status_word;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_held[0] <= 1'b0;
+            read_held[1] <= 1'b0;
+        end else begin
+            read_held[0] <= read_valid;
+            read_held[1] <= read_held[0];
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        read_address[0] <= read_addr;
+        read_address[1] <= read_address[0];
+        for (int n = 0; n < STAGES; n++) begin
+            read_stage[n] <= read_addr == 8'(n);
+        end
+        for (int d = 0; d < DESCRIPTORS; d++) begin
+            read_desc[d] <= read_addr == ADDR_TEXDESC + 8'(d);
+        end
+        for (int m = 0; m < 3; m++) begin
+            read_matrix[m] <= read_addr == ADDR_MATRIX + 8'(m);
+        end
+        read_status <= read_addr == ADDR_STATUS;
+        status_word <= {quad_count, 14'd0, range_flag, link_error};
+    end
+
+    // Constants and initial values are 44 bits wide, so their selects are
+    // kept twice, one copy for each half
+    for (genvar half = 0; half < 2; half++) begin : g_read_half
+        logic [3:0] const_select;
+        logic [3:0] init_select;
+
+        (* keep *)
+        always_ff @(posedge clk) begin
+            for (int k = 0; k < 4; k++) begin
+                const_select[k] <= read_addr == ADDR_CONST + 8'(k);
+                init_select[k]  <= read_addr == ADDR_INIT + 8'(k);
+            end
+        end
+
+        assign read_const[half] = const_select;
+        assign read_init[half]  = init_select;
+    end
+
+    // Group reads
+    logic [STAGE_BITS-1:0] stage_read;
+    logic [DESC_BITS-1:0]  desc_read;
+    logic [COLOR_BITS-1:0] const_read;
+    logic [COLOR_BITS-1:0] init_read;
+    logic [31:0]           matrix_read;
+    logic [STAGE_BITS-1:0] stage_value;
+    logic [DESC_BITS-1:0]  desc_value;
+    logic [COLOR_BITS-1:0] const_value;
+    logic [COLOR_BITS-1:0] init_value;
+    logic [31:0]           matrix_value;
+    logic [31:0]           status_read;
 
     always_comb begin
-        read_value = '0;
-        if (read_addr[7:4] == 4'h0) begin
-            read_value[STAGE_BITS-1:0] = stage_reg[read_addr[3:0]];
+        stage_read  = '0;
+        desc_read   = '0;
+        const_read  = '0;
+        init_read   = '0;
+        matrix_read = '0;
+        for (int n = 0; n < STAGES; n++) begin
+            stage_read = stage_read | (read_stage[n] ? stage_reg[n] : '0);
         end
-        if (read_addr[7:3] == ADDR_TEXDESC[7:3]) begin
-            read_value[DESC_BITS-1:0] = desc_reg[read_addr[2:0]];
+        for (int d = 0; d < DESCRIPTORS; d++) begin
+            desc_read = desc_read | (read_desc[d] ? desc_reg[d] : '0);
         end
-        if (read_addr[7:2] == ADDR_CONST[7:2]) begin
-            read_value[COLOR_BITS-1:0] = const_reg[read_addr[1:0]];
+        for (int k = 0; k < 4; k++) begin
+            for (int half = 0; half < 2; half++) begin
+                const_read[half*22 +: 22] = const_read[half*22 +: 22]
+                                          | (read_const[half][k] ? const_reg[k][half*22 +: 22] : 22'd0);
+                init_read[half*22 +: 22]  = init_read[half*22 +: 22]
+                                          | (read_init[half][k] ? init_reg[k][half*22 +: 22] : 22'd0);
+            end
         end
-        if (read_addr[7:2] == ADDR_INIT[7:2]) begin
-            read_value[COLOR_BITS-1:0] = init_reg[read_addr[1:0]];
+        for (int m = 0; m < 3; m++) begin
+            matrix_read = matrix_read | (read_matrix[m] ? matrix_reg[m] : '0);
         end
-        if (read_addr[7:2] == ADDR_MATRIX[7:2] && read_addr[1:0] != 2'd3) begin
-            read_value[31:0] = matrix_reg[read_addr[1:0]];
-        end
-        if (read_addr == ADDR_STATUS) begin
-            read_value[31:0] = {quad_count, 14'd0, range_flag, link_error};
-        end
+    end
+
+    always_ff @(posedge clk) begin
+        stage_value  <= stage_read;
+        desc_value   <= desc_read;
+        const_value  <= const_read;
+        init_value   <= init_read;
+        matrix_value <= matrix_read;
+        status_read  <= read_status ? status_word : 32'd0;
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -264,10 +346,11 @@ module config_regs
             status_addr  <= '0;
             status_value <= '0;
         end else begin
-            status_valid <= read_valid;
-            if (read_valid) begin
-                status_addr  <= read_addr;
-                status_value <= read_value;
+            status_valid <= read_held[1];
+            if (read_held[1]) begin
+                status_addr  <= read_address[1];
+                status_value <= COLOR_BITS'(stage_value) | COLOR_BITS'(desc_value) | const_value
+                              | init_value | COLOR_BITS'(matrix_value) | COLOR_BITS'(status_read);
             end
         end
     end

@@ -96,7 +96,7 @@ module fill_engine (
             pending   <= 1'b0;
             writes    <= '0;
         end else begin
-            case (state)
+            unique case (state)
                 IDLE: begin
                     if (start_valid) begin
                         state     <= REQUEST;
@@ -145,9 +145,6 @@ module fill_engine (
                         state <= IDLE;
                     end
                 end
-                default: begin
-                    state <= IDLE;
-                end
             endcase
         end
     end
@@ -174,37 +171,20 @@ module fill_engine (
     // Bank slots
     // ========================================================================
 
-    // Count the odd-row beats of this row pair that are already in the FIFO,
-    // and ask for a free pick whenever they outnumber the bubbles on their
-    // way to P4. Holds never come in two cycles running, because a write
-    // needs its data register for two cycles.
-    logic [2:0] remaining_even;
-    logic [2:0] remaining_odd;
-    logic [3:0] beyond_even;
-    logic [2:0] odd_waiting;
-    logic [2:0] demand;
-    logic [2:0] supply;
+    // Ask for a free pick while a write waits or its beat is at hand, unless
+    // a bubble is already on its way to P4. Holds never come in two cycles
+    // running, because a write needs its data register for two cycles.
+    logic write_wanted;
+    logic bubble_coming;
 
-    always_comb begin
-        remaining_even = odd_row ? 3'd0 : 3'd4 - 3'(column);
-        remaining_odd  = 3'd4 - 3'(column);
-        beyond_even = avail - 4'(remaining_even);
-        if (odd_row) begin
-            odd_waiting = 3'((avail < 4'(remaining_odd)) ? avail : 4'(remaining_odd));
-        end else if (avail > 4'(remaining_even)) begin
-            odd_waiting = 3'((beyond_even < 4'd4) ? beyond_even : 4'd4);
-        end else begin
-            odd_waiting = 3'd0;
-        end
-        demand = odd_waiting + 3'(pending && !write_issue);
-        supply = 3'(bubble_p1) + 3'(bubble_p2) + 3'(bubble_p3) + 3'(pick_hold);
-    end
+    assign write_wanted  = pending || (odd_row && held[column] && avail != 4'd0);
+    assign bubble_coming = bubble_p1 || bubble_p2 || bubble_p3;
 
     always_ff @(posedge clk) begin
         if (!core_rst_n) begin
             pick_hold <= 1'b0;
         end else begin
-            pick_hold <= state == RECEIVE && !mem_lost && demand > supply && !pick_hold;
+            pick_hold <= state == RECEIVE && !mem_lost && write_wanted && !bubble_coming && !pick_hold;
         end
     end
 

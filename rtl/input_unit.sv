@@ -19,7 +19,7 @@ module input_unit
     input                     core_idle,
     input                     all_reserved,
     input                     rob_free,
-    input                     color_port_busy,
+    input                     writeback_next,
 
     output logic              coord_write_enable,
     output logic [7:0]        coord_write_addr,
@@ -48,38 +48,62 @@ module input_unit
     // Skid buffer
     // ========================================================================
 
-    logic [1:0]   entry_kind [2];
-    logic [191:0] entry_data [2];
-    logic         write_ptr;
-    logic         read_ptr;
-    logic [1:0]   entry_count;
-    logic [1:0]   write_count;
-    logic         push;
-    logic         pop;
-    logic [1:0]   head_kind;
-    logic [191:0] head_data;
-    logic         head_valid;
+    // Both pointers are kept in several copies, so that no copy drives more
+    // than 16 data bits. The last copy of the read pointer steers the kind.
+    localparam int COPIES = 13;
+
+    logic [1:0]        entry_kind [2];
+    logic [191:0]      entry_data [2];
+    logic              write_ptr;
+    logic              read_ptr;
+    logic [COPIES-1:0] entry_open [2];
+    logic [COPIES-1:0] read_copy;
+    logic [1:0]        entry_count;
+    logic [1:0]        write_count;
+    logic              push;
+    logic              pop;
+    logic [1:0]        head_kind;
+    logic [191:0]      head_data;
+    logic              head_valid;
 
     assign push       = rast_valid && rast_ready;
     assign head_valid = entry_count != 2'd0;
-    assign head_kind  = entry_kind[read_ptr];
-    assign head_data  = entry_data[read_ptr];
+    assign head_kind  = entry_kind[read_copy[COPIES-1]];
 
+    for (genvar k = 0; k < 12; k++) begin : g_head
+        assign head_data[k*16 +: 16] = entry_data[read_copy[k]][k*16 +: 16];
+    end
+
+    // While rast_ready is high the entry at the write pointer is free, so it
+    // is loaded whether or not a packet comes, and rast_valid steers only
+    // the pointers.
     always_ff @(posedge clk) begin
-        if (push) begin
-            entry_kind[write_ptr] <= rast_kind;
-            entry_data[write_ptr] <= rast_data;
+        for (int e = 0; e < 2; e++) begin
+            for (int k = 0; k < 12; k++) begin
+                if (entry_open[e][k]) begin
+                    entry_data[e][k*16 +: 16] <= rast_data[k*16 +: 16];
+                end
+            end
+            if (entry_open[e][COPIES-1]) begin
+                entry_kind[e] <= rast_kind;
+            end
         end
     end
 
     // A waiting config write holds rast_ready low until it takes effect
     logic [1:0] count_next;
     logic [1:0] write_count_next;
+    logic       write_ptr_next;
+    logic       read_ptr_next;
+    logic       ready_next;
 
     always_comb begin
         count_next       = entry_count + {1'b0, push} - {1'b0, pop};
         write_count_next = write_count + {1'b0, push && rast_kind == KIND_WRITE}
                                        - {1'b0, pop && head_kind == KIND_WRITE};
+        write_ptr_next   = write_ptr ^ push;
+        read_ptr_next    = read_ptr ^ pop;
+        ready_next       = count_next != 2'd2 && write_count_next == 2'd0;
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -90,13 +114,37 @@ module input_unit
             write_count <= '0;
             rast_ready  <= 1'b0;
         end else begin
-            write_ptr   <= write_ptr ^ push;
-            read_ptr    <= read_ptr ^ pop;
+            write_ptr   <= write_ptr_next;
+            read_ptr    <= read_ptr_next;
             entry_count <= count_next;
             write_count <= write_count_next;
-            rast_ready  <= count_next != 2'd2 && write_count_next == 2'd0;
+            rast_ready  <= ready_next;
         end
     end
+
+    for (genvar k = 0; k < COPIES; k++) begin : g_copy
+        logic read_at;
+        logic open_0;
+        logic open_1;
+
+        (* keep *)
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                read_at <= 1'b0;
+                open_0  <= 1'b0;
+                open_1  <= 1'b0;
+            end else begin
+                read_at <= read_ptr_next;
+                open_0  <= ready_next && !write_ptr_next;
+                open_1  <= ready_next && write_ptr_next;
+            end
+        end
+
+        assign read_copy[k]     = read_at;
+        assign entry_open[0][k] = open_0;
+        assign entry_open[1][k] = open_1;
+    end
+
 
     // ========================================================================
     // Packet processing
@@ -108,11 +156,13 @@ module input_unit
     localparam int SPILL_BITS  = $clog2(SPILL_DEPTH);
 
     logic                  quad_open;
+    logic                  alloc_free;
     logic                  started;
     logic [2:0]            pending;
     logic [1:0]            settle;
+    logic [1:0]            read_gap;
     logic [SPILL_BITS:0]   spill_count;
-    logic [SPILL_BITS-1:0] spill_head;
+    logic [SPILL_BITS-1:0] spill_head [5];
     logic [SPILL_BITS-1:0] spill_tail;
     logic [4:0]            spill_addr   [SPILL_DEPTH];
     logic [87:0]           spill_data   [SPILL_DEPTH];
@@ -146,11 +196,11 @@ module input_unit
 
         // Pair writes: coordinate sets one a cycle, register 4 when port B is free
         slot_ready = head_valid && is_pair && !drop_open && !stray_second && settle == 2'd0
-                     && (second || !slot_busy[alloc_slot]);
+                     && (second || alloc_free);
         needed     = started ? pending : {uses_reg4, uses_set};
         do_set0    = slot_ready && needed[0];
         do_set1    = slot_ready && !needed[0] && needed[1];
-        do_reg4    = slot_ready && needed[2] && !color_port_busy && !spill_valid;
+        do_reg4    = slot_ready && needed[2] && !writeback_next && !spill_valid;
         remaining  = needed & ~{do_reg4, do_set1, do_set0};
         spill_room = spill_count != (SPILL_BITS+1)'(SPILL_DEPTH) || spill_drain;
         pair_done  = slot_ready && remaining[1:0] == 2'b00 && (!remaining[2] || spill_room);
@@ -159,20 +209,35 @@ module input_unit
         take_write = head_valid && head_kind == KIND_WRITE && !quad_open && settle == 2'd0
                      && core_idle && !activate && !spill_valid;
         take_read  = head_valid && head_kind == KIND_READ && !quad_open && settle == 2'd0
-                     && all_reserved && !activate && !spill_valid && rob_free;
+                     && all_reserved && !activate && !spill_valid && rob_free && read_gap == 2'd0;
 
         pop = pair_done || stray_second || take_write || take_read;
     end
 
-    assign error_set     = drop_open || stray_second;
-    assign quad_accepted = pair_done && second;
+    logic quad_done;
+
+    assign quad_done = pair_done && second;
+
+    // Status events reach the configuration a cycle late, which a read
+    // cannot see, because it leaves the buffer in a cycle of its own.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            error_set     <= 1'b0;
+            quad_accepted <= 1'b0;
+        end else begin
+            error_set     <= drop_open || stray_second;
+            quad_accepted <= quad_done;
+        end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             quad_open     <= 1'b0;
+            alloc_free    <= 1'b0;
             started       <= 1'b0;
             pending       <= '0;
             settle        <= '0;
+            read_gap      <= '0;
             alloc_slot    <= '0;
             activate      <= 1'b0;
             activate_slot <= '0;
@@ -191,17 +256,29 @@ module input_unit
             end
 
             if (take_write) begin
-                settle <= 2'd2;
+                settle <= 2'd3;
             end else if (settle != 2'd0) begin
                 settle <= settle - 2'd1;
             end
 
+            // Reads are three cycles apart, which the reorder entry of the
+            // status packet and the configuration's read pipeline need
+            if (take_read) begin
+                read_gap <= 2'd2;
+            end else if (read_gap != 2'd0) begin
+                read_gap <= read_gap - 2'd1;
+            end
+
             // A quad whose last register 4 write was spilled starts when the spill drains
-            activate <= (quad_accepted && !spill_load) || (spill_drain && spill_activate);
-            if (quad_accepted) begin
+            activate <= (quad_done && !spill_load) || (spill_drain && spill_activate);
+            if (quad_done) begin
                 alloc_slot <= alloc_slot + 4'd1;
             end
-            if (quad_accepted && !spill_load) begin
+
+            // A slot that leaves the busy set is seen a cycle late, and no
+            // slot can become busy while it is the one to allocate
+            alloc_free <= quad_done ? !slot_busy[alloc_slot + 4'd1] : !slot_busy[alloc_slot];
+            if (quad_done && !spill_load) begin
                 activate_slot <= alloc_slot;
             end else if (spill_drain && spill_activate) begin
                 activate_slot <= spill_slot;
@@ -213,10 +290,6 @@ module input_unit
     // Coordinate and register 4 writes
     // ========================================================================
 
-    logic set_select;
-
-    assign set_select = do_set1;
-
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             coord_write_enable <= 1'b0;
@@ -225,12 +298,44 @@ module input_unit
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (do_set0 || do_set1) begin
-            coord_write_addr <= {2'b00, alloc_slot, second, set_select};
-            coord_write_l0   <= set_select ? head_data[63:32]  : head_data[31:0];
-            coord_write_l1   <= set_select ? head_data[159:128] : head_data[127:96];
+    // The set to write next is registered a cycle ahead, in one copy per
+    // 16 data bits. It reads the flags of the configuration, which is why a
+    // config write settles for three cycles.
+    logic [2:0] needed_next;
+    logic [4:0] set_one;
+
+    always_comb begin
+        if (pair_done) begin
+            needed_next = {uses_reg4, uses_set};
+        end else if (slot_ready) begin
+            needed_next = remaining;
+        end else begin
+            needed_next = needed;
         end
+    end
+
+    for (genvar k = 0; k < 5; k++) begin : g_set_copy
+        logic select;
+
+        (* keep *)
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                select <= 1'b0;
+            end else begin
+                select <= !needed_next[0];
+            end
+        end
+
+        assign set_one[k] = select;
+    end
+
+    // The macros write only with the enable, so address and data load freely
+    always_ff @(posedge clk) begin
+        coord_write_addr      <= {2'b00, alloc_slot, second, set_one[4]};
+        coord_write_l0[15:0]  <= set_one[0] ? head_data[47:32]   : head_data[15:0];
+        coord_write_l0[31:16] <= set_one[1] ? head_data[63:48]   : head_data[31:16];
+        coord_write_l1[15:0]  <= set_one[2] ? head_data[143:128] : head_data[111:96];
+        coord_write_l1[31:16] <= set_one[3] ? head_data[159:144] : head_data[127:112];
     end
 
     logic [87:0] raster_color;
@@ -242,26 +347,41 @@ module input_unit
         end
     end
 
-    // Spilled register 4 writes drain ahead of new ones, in order
+    // Spilled register 4 writes drain ahead of new ones, in order. A write
+    // is registered here and reaches port B a cycle later, so it checks the
+    // write-back of that cycle.
     assign spill_valid    = spill_count != '0;
-    assign spill_drain    = spill_valid && !color_port_busy;
-    assign spill_activate = spill_starts[spill_head];
-    assign spill_slot     = spill_addr[spill_head][4:1];
+    assign spill_drain    = spill_valid && !writeback_next;
+    assign spill_activate = spill_starts[spill_head[4]];
+    assign spill_slot     = spill_addr[spill_head[4]][4:1];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             spill_count <= '0;
-            spill_head  <= '0;
             spill_tail  <= '0;
         end else begin
             spill_count <= spill_count + (SPILL_BITS+1)'(spill_load) - (SPILL_BITS+1)'(spill_drain);
             if (spill_load) begin
                 spill_tail <= spill_tail + 1'b1;
             end
-            if (spill_drain) begin
-                spill_head <= spill_head + 1'b1;
+        end
+    end
+
+    // The head pointer is copied for the data read, so that no copy drives
+    // more than 22 bits
+    for (genvar k = 0; k < 5; k++) begin : g_spill_copy
+        logic [SPILL_BITS-1:0] head_at;
+
+        (* keep *)
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                head_at <= '0;
+            end else if (spill_drain) begin
+                head_at <= head_at + 1'b1;
             end
         end
+
+        assign spill_head[k] = head_at;
     end
 
     always_ff @(posedge clk) begin
@@ -272,9 +392,21 @@ module input_unit
         end
     end
 
-    assign reg4_write_valid = spill_drain || do_reg4;
-    assign reg4_write_addr  = spill_valid ? {spill_addr[spill_head], 3'd4} : {alloc_slot, second, 3'd4};
-    assign reg4_write_data  = spill_valid ? spill_data[spill_head] : raster_color;
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            reg4_write_valid <= 1'b0;
+        end else begin
+            reg4_write_valid <= spill_drain || do_reg4;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        reg4_write_addr        <= spill_valid ? {spill_addr[spill_head[4]], 3'd4} : {alloc_slot, second, 3'd4};
+        reg4_write_data[21:0]  <= spill_valid ? spill_data[spill_head[0]][21:0]  : raster_color[21:0];
+        reg4_write_data[43:22] <= spill_valid ? spill_data[spill_head[1]][43:22] : raster_color[43:22];
+        reg4_write_data[65:44] <= spill_valid ? spill_data[spill_head[2]][65:44] : raster_color[65:44];
+        reg4_write_data[87:66] <= spill_valid ? spill_data[spill_head[3]][87:66] : raster_color[87:66];
+    end
 
     // ========================================================================
     // Configuration packets
@@ -283,8 +415,10 @@ module input_unit
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             cfg_write_valid <= 1'b0;
+            cfg_read_valid  <= 1'b0;
         end else begin
             cfg_write_valid <= take_write;
+            cfg_read_valid  <= take_read;
         end
     end
 
@@ -293,9 +427,9 @@ module input_unit
             cfg_write_addr <= head_data[71:64];
             cfg_write_data <= head_data[COLOR_BITS-1:0];
         end
+        if (take_read) begin
+            cfg_read_addr <= head_data[71:64];
+        end
     end
-
-    assign cfg_read_valid = take_read;
-    assign cfg_read_addr  = head_data[71:64];
 
 endmodule

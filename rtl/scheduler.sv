@@ -29,6 +29,7 @@ module scheduler
     input                               pick_hold,
 
     input                               rob_free,
+    input                               rob_free_two,
     input  [3:0]                        rob_tail,
     output logic                        rob_reserve,
 
@@ -41,8 +42,11 @@ module scheduler
     output logic [3:0]                  iss_stage,
     output logic [1:0]                  iss_lanes,
 
-    input  [4:0]                        rob_lookup_context,
-    output [3:0]                        rob_lookup_index,
+    output logic                        result_valid,
+    output logic [3:0]                  result_rob,
+    output logic                        result_pair,
+    output logic [1:0]                  result_lanes,
+    output logic                        writeback_next,
 
     output logic [SLOTS-1:0]            slot_busy,
     output logic                        all_reserved
@@ -77,105 +81,282 @@ module scheduler
     end
 
     // ========================================================================
-    // Pick
+    // P0 pick
     // ========================================================================
 
+    // Readiness is registered a cycle ahead (runnable, not parked, spacing
+    // run out, not issued in the cycle before), so only the reservation turn
+    // is added here. The issue of the cycle before is booked in P1, and its
+    // reservation counts against the free entries.
+    logic [C-1:0] ready;
+    logic [C-1:0] turn_after;
+    logic [C-1:0] turn_open;
     logic [C-1:0] eligible;
     logic [C-1:0] older;
-    logic [C-1:0] older_eligible;
-    logic [C-1:0] candidates;
-    logic [C-1:0] prefix;
-    logic [C-1:0] pick;
-    logic         pick_valid;
-    logic [4:0]   pick_index;
+    logic [3:0]   oldest_slot;
+
+    // Age order from the allocation pointer of the cycle before, which only
+    // steers the choice among eligible contexts
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            oldest_slot <= '0;
+            older       <= '1;
+        end else begin
+            oldest_slot <= alloc_slot;
+            for (int c = 0; c < C; c++) begin
+                older[c] <= c[4:1] >= alloc_slot;
+            end
+        end
+    end
+
+    logic [3:0] turn_moves;
+
+    assign turn_after = {reserve_turn[C-2:0], reserve_turn[C-1]};
+    assign turn_open  = turn_moves[0] ? (turn_after & {C{rob_free_two}}) : (reserve_turn & {C{rob_free}});
 
     // A first issue of a last stage needs its turn in arrival order and a free entry
     always_comb begin
         for (int c = 0; c < C; c++) begin
-            eligible[c] = runnable[c] && !parked[c] && spacing[c] == 3'd0 && !pick_hold
-                          && (!at_last[c] || reserved[c] || (reserve_turn[c] && rob_free));
-            older[c]    = c[4:1] >= alloc_slot;
+            eligible[c] = ready[c] && (!at_last[c] || reserved[c] || turn_open[c]);
         end
     end
 
-    assign older_eligible = eligible & older;
-    assign candidates     = (|older_eligible) ? older_eligible : eligible;
+    // Fields that travel with the pick: stage, done lanes, last, first
+    // issue of the last stage, owner and coordinate set
+    localparam int FIELDS = 10;
 
-    // Parallel prefix of the candidates below each position
-    always_comb begin
-        logic [C-1:0] level;
-        level = candidates;
-        for (int step = 1; step < C; step = step * 2) begin
-            level = level | (level << step);
-        end
-        prefix = level << 1;
-    end
-
-    assign pick       = candidates & ~prefix;
-    assign pick_valid = |candidates;
+    logic [C-1:0]        owner_context;
+    logic [C*FIELDS-1:0] fields;
 
     always_comb begin
-        pick_index = '0;
         for (int c = 0; c < C; c++) begin
-            pick_index = pick_index | (pick[c] ? 5'(c) : 5'd0);
+            owner_context[c] = owner_valid && {owner_slot, owner_pair} == 5'(c);
+            fields[c*FIELDS +: FIELDS] = {stage[c], done_lanes[c], at_last[c], at_last[c] && !reserved[c],
+                                          owner_context[c], coord_set[c]};
         end
     end
 
-    assign coord_read_enable = pick_valid;
-    assign coord_read_addr   = {2'b00, pick_index, |(pick & coord_set)};
+    // Lowest requesting context, by a tree of two-way choices that carries
+    // its index and fields. Node n has children 2n and 2n + 1.
+    function automatic logic [FIELDS+5:0] first_of(input logic [C-1:0] request,
+                                                    input logic [C*FIELDS-1:0] values);
+        logic              valid [2*C];
+        logic [4:0]        index [2*C];
+        logic [FIELDS-1:0] value [2*C];
+        for (int c = 0; c < C; c++) begin
+            valid[C + c] = request[c];
+            index[C + c] = 5'(c);
+            value[C + c] = values[c*FIELDS +: FIELDS];
+        end
+        for (int n = C - 1; n >= 1; n--) begin
+            valid[n] = valid[2*n] || valid[2*n+1];
+            index[n] = valid[2*n] ? index[2*n] : index[2*n+1];
+            value[n] = valid[2*n] ? value[2*n] : value[2*n+1];
+        end
+        return {valid[1], index[1], value[1]};
+    endfunction
 
-    logic [3:0] pick_stage;
-    logic [1:0] pick_done;
-    logic       owner_match;
+    // Both age classes are resolved side by side and chosen at the end
+    logic [FIELDS+5:0] older_first;
+    logic [FIELDS+5:0] any_first;
+    logic [FIELDS+4:0] first;
+    logic              pick_valid;
+    logic [4:0]        pick_index;
+    logic [3:0]        pick_stage;
+    logic [1:0]        pick_done;
+    logic              pick_last;
+    logic              pick_first_last;
+    logic              owner_picked;
+    logic              pick_coord;
+
+    assign older_first = first_of(eligible & older, fields);
+    assign any_first   = first_of(eligible, fields);
+    assign first       = older_first[FIELDS+5] ? older_first[FIELDS+4:0] : any_first[FIELDS+4:0];
+    assign pick_valid  = any_first[FIELDS+5];
+
+    assign {pick_index, pick_stage, pick_done, pick_last, pick_first_last, owner_picked, pick_coord} = first;
+
+    // The fill's held pick gates only the final valid
+    assign coord_read_enable = pick_valid && !pick_hold;
+    assign coord_read_addr   = {2'b00, pick_index, pick_coord};
+
+    logic [C-1:0] pick;
 
     always_comb begin
-        pick_stage = '0;
-        pick_done  = '0;
         for (int c = 0; c < C; c++) begin
-            pick_stage = pick_stage | (pick[c] ? stage[c] : 4'd0);
-            pick_done  = pick_done  | (pick[c] ? done_lanes[c] : 2'd0);
+            pick[c] = coord_read_enable && pick_index == 5'(c);
         end
     end
 
-    assign owner_match = owner_valid && {owner_slot, owner_pair} == pick_index;
-    assign rob_reserve = |(pick & at_last & ~reserved);
-
+    // Issue registers, kept apart from the scheduler's own copies
+    (* keep *)
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             iss_valid <= 1'b0;
         end else begin
-            iss_valid <= pick_valid;
+            iss_valid <= coord_read_enable;
         end
     end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+        iss_slot  <= pick_index[4:1];
+        iss_pair  <= pick_index[0];
+        iss_stage <= pick_stage;
+        iss_lanes <= owner_picked ? owner_lanes : ~pick_done;
+    end
+
+    // ========================================================================
+    // P1 booking
+    // ========================================================================
+
+    logic       p1_valid;
+    logic [4:0] p1_index;
+    logic [3:0] p1_stage;
+    logic [1:0] p1_done;
+    logic       p1_last;
+
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            p1_valid    <= 1'b0;
+            rob_reserve <= 1'b0;
+        end else begin
+            p1_valid    <= coord_read_enable;
+            rob_reserve <= coord_read_enable && pick_first_last;
+        end
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+        p1_index <= pick_index;
+        p1_stage <= pick_stage;
+        p1_done  <= pick_done;
+        p1_last  <= pick_last;
+    end
+
+    // Copies of the reservation flag: one for the pick, one for each half of
+    // the turn register and one for the contexts' reservations
+    for (genvar k = 0; k < 4; k++) begin : g_turn_copy
+        logic moves;
+
+        (* keep *)
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                moves <= 1'b0;
+            end else begin
+                moves <= coord_read_enable && pick_first_last;
+            end
+        end
+
+        assign turn_moves[k] = moves;
+    end
+
+    logic [C-1:0] issued;
+
+    always_comb begin
+        for (int c = 0; c < C; c++) begin
+            issued[c] = p1_valid && p1_index == 5'(c);
+        end
+    end
+
+    logic [3:0] booked_rob;
+
+    always_comb begin
+        booked_rob = '0;
+        for (int c = 0; c < C; c++) begin
+            booked_rob = booked_rob | (issued[c] ? rob_index[c] : 4'd0);
+        end
+        if (rob_reserve) begin
+            booked_rob = rob_tail;
+        end
+    end
+
+    // ========================================================================
+    // P2 to P5 issue tracking
+    // ========================================================================
+
+    logic         track_valid [2:5];
+    logic [4:0]   track_index [2:5];
+    logic [3:0]   track_stage [2:5];
+    logic [1:0]   track_done  [2:5];
+    logic         track_last  [2:5];
+    logic [3:0]   track_rob   [2:5];
+    logic [3:0]   next_stage  [3:5];
+    logic         next_last   [3:5];
+    logic         next_coord  [3:5];
+    logic         next_after  [3:5];
+    logic [C-1:0] lookup_context;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int k = 2; k <= 5; k++) begin
+                track_valid[k] <= 1'b0;
+            end
+        end else begin
+            track_valid[2] <= p1_valid;
+            for (int k = 3; k <= 5; k++) begin
+                track_valid[k] <= track_valid[k-1];
+            end
+        end
+    end
+
+    // Properties of the stage that follows, looked up once per issue
+    logic [3:0] stage_plus_one;
+    logic [3:0] stage_plus_two;
+
+    assign stage_plus_one = track_stage[2] + 4'd1;
+    assign stage_plus_two = track_stage[2] + 4'd2;
 
     always_ff @(posedge clk) begin
-        if (pick_valid) begin
-            iss_slot  <= pick_index[4:1];
-            iss_pair  <= pick_index[0];
-            iss_stage <= pick_stage;
-            iss_lanes <= owner_match ? owner_lanes : ~pick_done;
+        track_index[2] <= p1_index;
+        track_stage[2] <= p1_stage;
+        track_done[2]  <= p1_done;
+        track_last[2]  <= p1_last;
+        track_rob[2]   <= booked_rob;
+        for (int k = 3; k <= 5; k++) begin
+            track_index[k] <= track_index[k-1];
+            track_stage[k] <= track_stage[k-1];
+            track_done[k]  <= track_done[k-1];
+            track_last[k]  <= track_last[k-1];
+            track_rob[k]   <= track_rob[k-1];
+        end
+
+        next_stage[3] <= stage_plus_one;
+        next_last[3]  <= stage_plus_one == last_stage;
+        next_coord[3] <= stage_coord[stage_plus_one];
+        next_after[3] <= stage_indirect[stage_plus_two] && stage_plus_two != 4'd0;
+        for (int k = 4; k <= 5; k++) begin
+            next_stage[k] <= next_stage[k-1];
+            next_last[k]  <= next_last[k-1];
+            next_coord[k] <= next_coord[k-1];
+            next_after[k] <= next_after[k-1];
+        end
+
+        for (int c = 0; c < C; c++) begin
+            lookup_context[c] <= track_valid[4] && track_index[4] == 5'(c);
         end
     end
 
     // ========================================================================
-    // Lookup results
+    // P5 lookup result
     // ========================================================================
 
-    logic [4:0] lk_context;
+    // Each outcome is one signal to all contexts, which the context of the
+    // lookup takes from a one-hot register
     logic [1:0] lk_lanes_now;
     logic       lk_complete;
     logic       lk_finish;
-    logic [3:0] lk_next_stage;
-    logic [3:0] lk_after_next;
+    logic       lk_advance;
+    logic [1:0] lk_lanes_kept;
+    logic       lk_parks;
 
-    always_comb begin
-        lk_context    = {lk_slot, lk_pair};
-        lk_lanes_now  = done_lanes[lk_context] | lk_done;
-        lk_complete   = lk_valid && lk_lanes_now == 2'b11;
-        lk_finish     = lk_complete && at_last[lk_context];
-        lk_next_stage = stage[lk_context] + 4'd1;
-        lk_after_next = stage[lk_context] + 4'd2;
-    end
+    assign lk_lanes_now  = track_done[5] | lk_done;
+    assign lk_complete   = lk_valid && lk_lanes_now == 2'b11;
+    assign lk_finish     = lk_complete && track_last[5];
+    assign lk_advance    = lk_complete && !track_last[5];
+    assign lk_lanes_kept = lk_complete ? 2'b00 : lk_lanes_now;
+    assign lk_parks      = lk_valid && lk_park && !wake;
 
     // Finished pairs hold their slot until the last colour read has passed C1
     logic [3:0] finish_valid;
@@ -190,7 +371,7 @@ module scheduler
     end
 
     always_ff @(posedge clk) begin
-        finish_context[0] <= lk_context;
+        finish_context[0] <= track_index[5];
         for (int k = 1; k < 4; k++) begin
             finish_context[k] <= finish_context[k-1];
         end
@@ -200,82 +381,81 @@ module scheduler
     // Context update
     // ========================================================================
 
+    logic [C-1:0] activating;
+    logic [C-1:0] runnable_next;
+    logic [C-1:0] parked_next;
+    logic [C-1:0] cooled_next;
+
+    always_comb begin
+        for (int c = 0; c < C; c++) begin
+            activating[c]    = activate && c[4:1] == activate_slot;
+            runnable_next[c] = activating[c] || (runnable[c] && !(lookup_context[c] && lk_finish));
+            parked_next[c]   = !activating[c] && ((lookup_context[c] && lk_parks) || (parked[c] && !wake));
+            cooled_next[c]   = activating[c] || (!issued[c] && spacing[c] <= 3'd1);
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            runnable      <= '0;
-            busy          <= '0;
-            parked        <= '0;
-            reserved      <= '0;
-            at_last       <= '0;
-            coord_set     <= '0;
-            next_indirect <= '0;
-            reserve_turn  <= C'(1);
-            for (int c = 0; c < C; c++) begin
-                stage[c]      <= '0;
-                done_lanes[c] <= '0;
-                spacing[c]    <= '0;
-                rob_index[c]  <= '0;
-            end
+            runnable     <= '0;
+            ready        <= '0;
+            busy         <= '0;
+            reserve_turn <= C'(1);
         end else begin
-            if (wake) begin
-                parked <= '0;
+            runnable <= runnable_next;
+            ready    <= runnable_next & ~parked_next & cooled_next & ~pick;
+            if (turn_moves[1]) begin
+                reserve_turn[C/2-1:0] <= turn_after[C/2-1:0];
             end
-
+            if (turn_moves[2]) begin
+                reserve_turn[C-1:C/2] <= turn_after[C-1:C/2];
+            end
             for (int c = 0; c < C; c++) begin
-                if (pick[c]) begin
-                    spacing[c] <= next_indirect[c] ? 3'd7 : 3'd5;
-                end else if (spacing[c] != 3'd0) begin
-                    spacing[c] <= spacing[c] - 3'd1;
+                if (finish_valid[3] && finish_context[3] == 5'(c)) begin
+                    busy[c] <= 1'b0;
+                end
+                if (activating[c]) begin
+                    busy[c] <= 1'b1;
                 end
             end
+        end
+    end
 
-            if (rob_reserve) begin
-                reserve_turn <= {reserve_turn[C-2:0], reserve_turn[C-1]};
-                for (int c = 0; c < C; c++) begin
-                    if (pick[c]) begin
-                        reserved[c]  <= 1'b1;
-                        rob_index[c] <= rob_tail;
-                    end
-                end
+    // Every other field is set when its context is activated
+    always_ff @(posedge clk) begin
+        parked <= parked_next;
+
+        for (int c = 0; c < C; c++) begin
+            if (issued[c]) begin
+                spacing[c] <= next_indirect[c] ? 3'd6 : 3'd4;
+            end else if (spacing[c] != 3'd0) begin
+                spacing[c] <= spacing[c] - 3'd1;
+            end
+
+            if (turn_moves[3] && issued[c]) begin
+                reserved[c]  <= 1'b1;
+                rob_index[c] <= rob_tail;
             end
 
             // Lookup result of the context's previous issue
-            if (lk_valid) begin
-                if (lk_park && !wake) begin
-                    parked[lk_context] <= 1'b1;
-                end
-                if (lk_complete) begin
-                    done_lanes[lk_context] <= 2'b00;
-                end else begin
-                    done_lanes[lk_context] <= lk_lanes_now;
-                end
-                if (lk_finish) begin
-                    runnable[lk_context] <= 1'b0;
-                end else if (lk_complete) begin
-                    stage[lk_context]         <= lk_next_stage;
-                    at_last[lk_context]       <= lk_next_stage == last_stage;
-                    coord_set[lk_context]     <= stage_coord[lk_next_stage];
-                    next_indirect[lk_context] <= stage_indirect[lk_after_next] && lk_after_next != 4'd0;
-                end
+            if (lookup_context[c] && lk_valid) begin
+                done_lanes[c] <= lk_lanes_kept;
+            end
+            if (lookup_context[c] && lk_advance) begin
+                stage[c]         <= next_stage[5];
+                at_last[c]       <= next_last[5];
+                coord_set[c]     <= next_coord[5];
+                next_indirect[c] <= next_after[5];
             end
 
-            if (finish_valid[3]) begin
-                busy[finish_context[3]] <= 1'b0;
-            end
-
-            // New quad in both pairs of its slot
-            if (activate) begin
-                for (int pair = 0; pair < 2; pair++) begin
-                    runnable[{activate_slot, pair[0]}]      <= 1'b1;
-                    busy[{activate_slot, pair[0]}]          <= 1'b1;
-                    parked[{activate_slot, pair[0]}]        <= 1'b0;
-                    reserved[{activate_slot, pair[0]}]      <= 1'b0;
-                    at_last[{activate_slot, pair[0]}]       <= last_stage == 4'd0;
-                    coord_set[{activate_slot, pair[0]}]     <= stage_coord[0];
-                    next_indirect[{activate_slot, pair[0]}] <= stage_indirect[1];
-                    stage[{activate_slot, pair[0]}]         <= '0;
-                    done_lanes[{activate_slot, pair[0]}]    <= '0;
-                end
+            if (activating[c]) begin
+                reserved[c]      <= 1'b0;
+                at_last[c]       <= last_stage == 4'd0;
+                coord_set[c]     <= stage_coord[0];
+                next_indirect[c] <= stage_indirect[1];
+                stage[c]         <= '0;
+                done_lanes[c]    <= '0;
+                spacing[c]       <= '0;
             end
         end
     end
@@ -284,8 +464,52 @@ module scheduler
         assign slot_busy[s] = busy[2*s] || busy[2*s+1];
     end
 
-    assign all_reserved     = !(|(runnable & ~reserved));
-    assign rob_lookup_index = rob_index[rob_lookup_context];
+    assign all_reserved = !(|(runnable & ~reserved));
+
+    // ========================================================================
+    // P6 to P13 result tracking
+    // ========================================================================
+
+    // The output unit decodes its entry writes and the input unit plans its
+    // colour writes from these copies, not from the combiner far away.
+    logic       result_track [6:13];
+    logic       write_track  [6:13];
+    logic [1:0] lanes_track  [6:13];
+    logic       pair_track   [6:13];
+    logic [3:0] rob_track    [6:13];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int k = 6; k <= 13; k++) begin
+                result_track[k] <= 1'b0;
+                write_track[k]  <= 1'b0;
+            end
+        end else begin
+            result_track[6] <= lk_valid && lk_done != 2'b00 && track_last[5];
+            write_track[6]  <= lk_valid && lk_done != 2'b00 && !track_last[5];
+            for (int k = 7; k <= 13; k++) begin
+                result_track[k] <= result_track[k-1];
+                write_track[k]  <= write_track[k-1];
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        lanes_track[6] <= lk_done;
+        pair_track[6]  <= track_index[5][0];
+        rob_track[6]   <= track_rob[5];
+        for (int k = 7; k <= 13; k++) begin
+            lanes_track[k] <= lanes_track[k-1];
+            pair_track[k]  <= pair_track[k-1];
+            rob_track[k]   <= rob_track[k-1];
+        end
+    end
+
+    assign result_valid   = result_track[13];
+    assign result_rob     = rob_track[13];
+    assign result_pair    = pair_track[13];
+    assign result_lanes   = lanes_track[13];
+    assign writeback_next = write_track[11];
 
     // ========================================================================
     // Assertions
@@ -300,7 +524,7 @@ module scheduler
         reference_valid = 1'b0;
         for (int k = C - 1; k >= 0; k--) begin
             logic [4:0] c;
-            c = {alloc_slot, 1'b0} + 5'(k);
+            c = {oldest_slot, 1'b0} + 5'(k);
             if (eligible[c]) begin
                 reference_index = c;
                 reference_valid = 1'b1;
@@ -327,6 +551,10 @@ module scheduler
         end
     end
 
+    logic [4:0] lk_context;
+
+    assign lk_context = {lk_slot, lk_pair};
+
     always_ff @(posedge clk) begin
         if (rst_n) begin
             for (int c = 0; c < C; c++) begin
@@ -335,7 +563,11 @@ module scheduler
             end
             assert (!lk_valid || lk_stage == stage[lk_context])
                 else $error("lookup result for a stage the context is not in");
-            assert (coord_read_enable == reference_valid)
+            assert (lk_valid == track_valid[5])
+                else $error("lookup result out of step with the issue");
+            assert (!lk_valid || (lk_context == track_index[5] && lk_stage == track_stage[5]))
+                else $error("lookup result for another issue");
+            assert (coord_read_enable == (reference_valid && !pick_hold))
                 else $error("pick valid differs from the scoreboard");
             assert (!reference_valid || coord_read_addr == {2'b00, reference_index, coord_set[reference_index]})
                 else $error("coordinate read address differs from the pick");

@@ -129,8 +129,11 @@ module sloe_pxp
     logic             core_idle;
     logic             all_reserved;
     logic             rob_free;
+    logic             pick_free;
+    logic             pick_free_two;
     logic [3:0]       rob_tail;
     logic             rob_reserve;
+    logic             writeback_next;
 
     logic        coord_write_enable;
     logic [7:0]  coord_write_addr;
@@ -143,6 +146,7 @@ module sloe_pxp
     logic [3:0]  activate_slot;
     logic [3:0]  alloc_slot;
 
+    logic        wb_next;
     logic        wb_valid;
     logic [7:0]  wb_addr;
     logic [1:0]  wb_lanes;
@@ -163,7 +167,7 @@ module sloe_pxp
         .core_idle          (core_idle),
         .all_reserved       (all_reserved),
         .rob_free           (rob_free),
-        .color_port_busy    (wb_valid),
+        .writeback_next     (writeback_next),
         .coord_write_enable (coord_write_enable),
         .coord_write_addr   (coord_write_addr),
         .coord_write_l0     (coord_write_l0),
@@ -210,8 +214,10 @@ module sloe_pxp
     logic [3:0]  iss_stage;
     logic [1:0]  iss_lanes;
 
-    logic [4:0]  rob_lookup_context;
-    logic [3:0]  rob_lookup_index;
+    logic        write_valid;
+    logic [3:0]  write_rob;
+    logic        write_pair;
+    logic [1:0]  write_lanes;
 
     scheduler u_scheduler (
         .clk                (clk),
@@ -233,7 +239,8 @@ module sloe_pxp
         .owner_pair         (owner_pair),
         .owner_lanes        (owner_lanes),
         .pick_hold          (pick_hold),
-        .rob_free           (rob_free),
+        .rob_free           (pick_free),
+        .rob_free_two       (pick_free_two),
         .rob_tail           (rob_tail),
         .rob_reserve        (rob_reserve),
         .coord_read_enable  (coord_read_enable),
@@ -243,8 +250,11 @@ module sloe_pxp
         .iss_pair           (iss_pair),
         .iss_stage          (iss_stage),
         .iss_lanes          (iss_lanes),
-        .rob_lookup_context (rob_lookup_context),
-        .rob_lookup_index   (rob_lookup_index),
+        .result_valid       (write_valid),
+        .result_rob         (write_rob),
+        .result_pair        (write_pair),
+        .result_lanes       (write_lanes),
+        .writeback_next     (writeback_next),
         .slot_busy          (slot_busy),
         .all_reserved       (all_reserved)
     );
@@ -331,7 +341,6 @@ module sloe_pxp
     logic [87:0] read_y;
 
     logic        result_valid;
-    logic [3:0]  result_rob;
     logic        result_pair;
     logic [1:0]  result_lanes;
     logic [63:0] result_pixels;
@@ -345,6 +354,7 @@ module sloe_pxp
         .read_addr_y   (read_addr_y),
         .read_x        (read_x),
         .read_y        (read_y),
+        .wb_next       (wb_next),
         .wb_valid      (wb_valid),
         .wb_addr       (wb_addr),
         .wb_lanes      (wb_lanes),
@@ -368,8 +378,6 @@ module sloe_pxp
         .lk_pair            (lk_pair),
         .lk_stage           (lk_stage),
         .lk_done            (lk_done),
-        .rob_lookup_context (rob_lookup_context),
-        .rob_lookup_index   (rob_lookup_index),
         .read_enable_x      (read_enable_x),
         .read_addr_x        (read_addr_x),
         .read_enable_y      (read_enable_y),
@@ -383,12 +391,12 @@ module sloe_pxp
         .tex_lanes          (tex_lanes),
         .texel_l0           (texel_l0),
         .texel_l1           (texel_l1),
+        .wb_next            (wb_next),
         .wb_valid           (wb_valid),
         .wb_addr            (wb_addr),
         .wb_lanes           (wb_lanes),
         .wb_data            (wb_data),
         .result_valid       (result_valid),
-        .result_rob         (result_rob),
         .result_pair        (result_pair),
         .result_lanes       (result_lanes),
         .result_pixels      (result_pixels),
@@ -405,9 +413,14 @@ module sloe_pxp
         .reserve_pair   (rob_reserve),
         .reserve_status (cfg_read_valid),
         .rob_free       (rob_free),
+        .pick_free      (pick_free),
+        .pick_free_two  (pick_free_two),
         .rob_tail       (rob_tail),
+        .write_valid    (write_valid),
+        .write_rob      (write_rob),
+        .write_pair     (write_pair),
+        .write_lanes    (write_lanes),
         .result_valid   (result_valid),
-        .result_rob     (result_rob),
         .result_pair    (result_pair),
         .result_lanes   (result_lanes),
         .result_pixels  (result_pixels),

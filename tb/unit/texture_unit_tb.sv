@@ -243,6 +243,7 @@ module texture_unit_tb;
     int     issue_percent;
     int     max_active;
     logic   start_in_reset;
+    logic   in_reset;
     int     errors;
     string  test;
 
@@ -341,18 +342,19 @@ module texture_unit_tb;
                 done[c]       = 2'b00;
                 last_issue[c] = -100;
             end
+            in_reset = 1'b1;
+        end else begin
+            cycle++;
 
             // Jobs ready at release, so the first cycle after reset issues
-            if (start_in_reset) begin
+            if (in_reset && start_in_reset) begin
                 for (int c = 0; c < CONTEXTS; c++) begin
                     if (texels_due[c] == 0 && jobs_started < jobs_wanted) begin
                         start_job(c);
-                        last_issue[c] = -100;
                     end
                 end
             end
-        end else begin
-            cycle++;
+            in_reset = 1'b0;
 
             // Issue, valid in P1
             pick      = pick_context();
@@ -569,6 +571,7 @@ module texture_unit_tb;
         issue_percent    = 90;
         max_active       = CONTEXTS;
         start_in_reset   = 1'b0;
+        in_reset         = 1'b0;
         errors           = 0;
         coord_mode       = COORD_RANDOM;
         for (int c = 0; c < CONTEXTS; c++) begin
@@ -616,8 +619,8 @@ module texture_unit_tb;
                 coord_mode = COORD_RANDOM;
             end
             "invalidate": begin
-                random_descriptors(3);
-                random_stages(2, 0);
+                random_descriptors(5);
+                random_stages(3, 0);
                 coord_mode = COORD_NEAR;
             end
             default: begin

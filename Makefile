@@ -1,0 +1,49 @@
+# ============================================================================
+# Makefile - sloe-pxp build, checks and sign-off
+# ============================================================================
+
+SHELL := /bin/bash
+export PDK_ROOT  ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+
+SIGNOFF_CONFIG := signoff/sloe_pxp.toml
+SIGNOFF_OUT    := build/signoff
+
+.PHONY: all help ci model bench signoff signoff-function signoff-early checks clean
+all: flow-final
+
+help:
+	@echo "make ci              the landing checks (README test command)"
+	@echo "make bench | runs    testbench build and runs, outside sign-off"
+	@echo "make model           protocol models (rumur)"
+	@echo "make flow-synth ... flow-final   implementation stages"
+	@echo "make signoff         every level from a clean checkout to GDS, then sign-off"
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+include flow/flow.mk
+include tb/bench.mk
+
+model:
+	$(MAKE) -C model model
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+ci:
+	bash scripts/ci.sh
+
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+
+signoff-early: flow-place
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb --out $(SIGNOFF_OUT)/early
+
+signoff: flow-final
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full
+
+clean:
+	rm -rf build/*

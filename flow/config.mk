@@ -1,0 +1,107 @@
+# ==============================================================================
+# config.mk                             Implementation settings by flow stage
+# ==============================================================================
+
+ifndef SLOE_ROOT
+SLOE_ROOT := $(realpath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+endif
+export SLOE_ROOT
+
+# ==============================================================================
+# Design and kit
+# ==============================================================================
+
+export DESIGN_NAME     = sloe_pxp
+export DESIGN_NICKNAME = sloe_pxp
+export PLATFORM        = ihp-sg13g2
+
+SLOE_RTL ?= $(sort $(wildcard $(SLOE_ROOT)/rtl/*.sv))
+export VERILOG_FILES = $(SLOE_RTL)
+export SDC_FILE      = $(SLOE_ROOT)/constraints/sloe_pxp_func.sdc
+export SLOE_SDC      = $(SDC_FILE)
+
+# The flow reads the functional SDC with both test pins free; see there.
+export SLOE_FLOW = 1
+
+SRAM_DIR    = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS = RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+
+export ADDITIONAL_LEFS      = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS       = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(m).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS  = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+export ADDITIONAL_LIBS      = $(ADDITIONAL_TYP_LIBS)
+
+export CORNERS = slow fast
+
+# The pin script runs as ORFS's footprint script, which would otherwise load
+# the kit's pad views as well.
+export LOAD_ADDITIONAL_FILES = 0
+
+# ==============================================================================
+# Synthesis
+# ==============================================================================
+
+export SYNTH_HDL_FRONTEND    = slang
+export ABC_AREA              = 1
+export SYNTH_MEMORY_MAX_BITS = 16384
+
+# ==============================================================================
+# Floorplan
+# ==============================================================================
+
+# Core size from the first synthesis count at 52 % utilization and 1.6 to 1,
+# derived in the floorplan section of the plan. Whole sites and whole rows.
+SLOE_CORE_WIDTH  ?= 2715.84
+SLOE_CORE_HEIGHT ?= 1697.22
+SLOE_DIE_MARGIN   = 30.24
+
+export DIE_AREA  = 0 0 $(shell echo "$(SLOE_CORE_WIDTH) $(SLOE_CORE_HEIGHT) $(SLOE_DIE_MARGIN)" | awk '{printf "%.2f %.2f", $$1 + 2 * $$3, $$2 + 2 * $$3}')
+export CORE_AREA = $(SLOE_DIE_MARGIN) $(SLOE_DIE_MARGIN) $(shell echo "$(SLOE_CORE_WIDTH) $(SLOE_CORE_HEIGHT) $(SLOE_DIE_MARGIN)" | awk '{printf "%.2f %.2f", $$1 + $$3, $$2 + $$3}')
+
+# ABC's buffers are half of the synthesized cells. They are removed at the
+# floorplan, and placement buffers what it needs.
+export REMOVE_ABC_BUFFERS = 1
+
+export MAKE_TRACKS         = $(SLOE_ROOT)/flow/tracks.tcl
+export FASTROUTE_TCL       = $(SLOE_ROOT)/flow/fastroute.tcl
+export FOOTPRINT_TCL       = $(SLOE_ROOT)/flow/pins.tcl
+export POST_FLOORPLAN_TCL  = $(SLOE_ROOT)/flow/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(SLOE_ROOT)/flow/macros.tcl
+export MACRO_PLACE_HALO    = 20 20
+export TAPCELL_TCL         = $(SLOE_ROOT)/flow/rows.tcl
+export POST_TAPCELL_TCL    = $(SLOE_ROOT)/flow/spares.tcl
+export PDN_TCL             = $(SLOE_ROOT)/flow/pdn.tcl
+
+# Longest pitch of the spare clusters along a line
+export SLOE_SPARE_PITCH = 125
+
+# ==============================================================================
+# Placement
+# ==============================================================================
+
+# Timing-driven placement took four times as long for the same slack.
+export PLACE_DENSITY          = 0.55
+export GPL_TIMING_DRIVEN      = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL  = $(SLOE_ROOT)/flow/scan_stitch.tcl
+export PRE_RESIZE_TCL         = $(SLOE_ROOT)/flow/resize.tcl
+export POST_DETAIL_PLACE_TCL  = $(SLOE_ROOT)/flow/place_repair.tcl
+
+# ==============================================================================
+# Clock tree
+# ==============================================================================
+
+export CTS_CLUSTER_SIZE       = 8
+export CTS_BUF_DISTANCE       = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(SLOE_ROOT)/flow/cts.tcl
+export HOLD_SLACK_MARGIN      = 0.05
+
+# ==============================================================================
+# Routing
+# ==============================================================================
+
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5

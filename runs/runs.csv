@@ -1,0 +1,6 @@
+run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
+001-stub-floorplan,3_place,,,,,,357059,stand-in netlist; timing not judged
+002-first-placement,3_place,-11.168,-12678.8,-0.583,,,1227055,no setup repair
+003-placement-repair,3_place,-2.116,-1487.9,-0.568,,,1265894,setup repair after detailed placement
+004-gain-buffering,3_place,-0.034,-0.068,-0.670,,,1372677,gain buffering before stock repair; RTL grew
+005-resized-core,3_place,-0.714,-3.929,-0.668,,,1387370,core 2715.84 x 1697.22; 220 spare clusters
