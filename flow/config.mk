@@ -53,8 +53,8 @@ export SYNTH_MEMORY_MAX_BITS = 16384
 
 # Core size from the first synthesis count at 52 % utilization and 1.6 to 1,
 # derived in the floorplan section of the plan. Whole sites and whole rows.
-SLOE_CORE_WIDTH  ?= 2715.84
-SLOE_CORE_HEIGHT ?= 1697.22
+SLOE_CORE_WIDTH  ?= 2774.40
+SLOE_CORE_HEIGHT ?= 1735.02
 SLOE_DIE_MARGIN   = 30.24
 
 export DIE_AREA  = 0 0 $(shell echo "$(SLOE_CORE_WIDTH) $(SLOE_CORE_HEIGHT) $(SLOE_DIE_MARGIN)" | awk '{printf "%.2f %.2f", $$1 + 2 * $$3, $$2 + 2 * $$3}')

@@ -54,11 +54,8 @@ proc sloe::serpentine {insts rising} {
         set along [expr {($stripe % 2) == ($rising ? 0 : 1) ? $x : -$x}]
         lappend keyed [list [expr {$rising ? $stripe : -$stripe}] $along $inst]
     }
-    set ordered {}
-    foreach item [lsort -real -index 1 $keyed] {
-        lappend ordered $item
-    }
-    return [lmap item [lsort -integer -index 0 $ordered] {lindex $item 2}]
+    set sorted [lsort -integer -index 0 [lsort -real -index 1 $keyed]]
+    return [lmap item $sorted {lindex $item 2}]
 }
 
 # A chain climbs the west half of its slab and comes back down the east half,

@@ -30,14 +30,14 @@ set bands [sloe::bands]
 
 # Lines run along the edges of the placeable bands, clear of the keep-outs.
 # The south band is deep enough to need a third line through its middle.
-proc sloe::line_y {bands band edge} {
+proc sloe::line_y {bands band edge row_height} {
     variable halo
     lassign [dict get $bands $band] y0 y1
     set clearance [expr {$band eq "south" ? 10.0 : $halo + 2.0}]
     switch $edge {
         low    { return [expr {$y0 + $clearance}] }
         middle { return [expr {($y0 + $y1) / 2}] }
-        high   { return [expr {$y1 - $halo - 2.0 - 2 * 3.78}] }
+        high   { return [expr {$y1 - $halo - 2.0 - 2 * $row_height}] }
     }
 }
 
@@ -45,7 +45,7 @@ set lines {}
 foreach {band edges} {south {low middle high} strip_1 middle filter {low high}
                       strip_2 middle combiner {low high} north middle} {
     foreach edge $edges {
-        lappend lines [sloe::line_y $bands $band $edge]
+        lappend lines [sloe::line_y $bands $band $edge $row_height]
     }
 }
 

@@ -4,3 +4,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 003-placement-repair,3_place,-2.116,-1487.9,-0.568,,,1265894,setup repair after detailed placement
 004-gain-buffering,3_place,-0.034,-0.068,-0.670,,,1372677,gain buffering before stock repair; RTL grew
 005-resized-core,3_place,-0.714,-3.929,-0.668,,,1387370,core 2715.84 x 1697.22; 220 spare clusters
+006-final-placement,3_place,-1.046,-1.275,-0.646,,,1476862,core 2774.40 x 1735.02; 230 spare clusters; hold with ideal clocks
