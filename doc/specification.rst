@@ -83,9 +83,9 @@ P8     F3    Filter            Vertical blend, texel registered
 P8     C0    Colour file       Read address of both copies
 P9     C1    Combiner          Colour data captured, texel captured in a transport register in strip 2
 P10    C2    Combiner          Operand select, initial values
-P11    C3    Combiner          Multiply
-P12    C4    Combiner          Add d and the lerp sum with ``ROUND``, bias, scale, clamp
-P13    C5    Colour file       Write of DEST, result into a transport register
+P11    C3    Combiner          Multiply, with d, a, bias and ``ROUND`` added in carry-save form
+P12    C4    Combiner          Final sum, scale, clamp
+P13    C5    Colour file       Write of DEST, result clamped to 0 to 255 into a transport register
 P14          Output unit       Reorder-buffer entry written
 P15          Output unit       Head entry moved to the output register
 =====  ====  ================  ==============================================================================
@@ -321,10 +321,12 @@ it have finished their last stage, and only then updates its register. A write t
 ``CACHE_CTRL`` gives a one-cycle ``cache_invalidate`` pulse after the same wait,
 which clears all valid bits. No quad is in flight then, and hence no fill.
 
-A config read does not wait for the drain. Its value is taken when the packet
-is decoded, after all earlier writes have taken effect. Its status packet
-reserves a reorder-buffer entry in the same order as the last stages of pairs
-(section 8) and leaves after all pixel pairs ahead of it.
+A config read does not wait for the drain. Its value is read in the three
+cycles after the packet leaves the skid buffer, after all earlier writes have
+taken effect and before any later one, and reads are therefore three cycles
+apart. Its status packet reserves a reorder-buffer entry in the same order as
+the last stages of pairs (section 8) and leaves after all pixel pairs ahead of
+it.
 
 8 Output unit
 =============

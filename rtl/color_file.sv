@@ -54,8 +54,7 @@ module color_file (
 
     // Port B has one set of registers per copy, because the two copies lie
     // in rows on either side of the combiner band. Write-back has priority,
-    // and the input unit only asks when port B is free. The choice is taken
-    // from four registers per copy, loaded a cycle ahead.
+    // and the input unit only asks when port B is free.
     logic        write_enable [2];
     logic [7:0]  write_addr   [2];
     logic [95:0] write_data   [2];
@@ -63,7 +62,7 @@ module color_file (
 
     for (genvar copy = 0; copy < 2; copy++) begin : g_write
         logic        enable;
-        logic [3:0]  back;
+        logic [5:0]  back;
         logic [7:0]  addr;
         logic [87:0] data;
         logic        mask_0;
@@ -80,7 +79,7 @@ module color_file (
             end
         end
 
-        for (genvar k = 0; k < 4; k++) begin : g_back
+        for (genvar k = 0; k < 6; k++) begin : g_back
             logic take;
 
             (* keep *)
@@ -91,14 +90,17 @@ module color_file (
             assign back[k] = take;
         end
 
+        (* keep *)
         always_ff @(posedge clk) begin
             addr        <= back[0] ? wb_addr : reg4_addr;
-            data[29:0]  <= back[1] ? wb_data[29:0]  : reg4_data[29:0];
-            data[59:30] <= back[2] ? wb_data[59:30] : reg4_data[59:30];
-            data[87:60] <= back[3] ? wb_data[87:60] : reg4_data[87:60];
+            data[15:0]  <= back[1] ? wb_data[15:0]  : reg4_data[15:0];
+            data[31:16] <= back[2] ? wb_data[31:16] : reg4_data[31:16];
+            data[47:32] <= back[3] ? wb_data[47:32] : reg4_data[47:32];
+            data[63:48] <= back[4] ? wb_data[63:48] : reg4_data[63:48];
+            data[87:64] <= back[5] ? wb_data[87:64] : reg4_data[87:64];
         end
 
-        // One mask register per lane and macro, lane 0 in bits 43:0
+        // Mask per lane and macro
         (* keep *)
         always_ff @(posedge clk) begin
             mask_0 <= !back[0] || wb_lanes[0];

@@ -125,7 +125,7 @@ module combiner
     // Stage fields
     // ========================================================================
 
-    // One lookup of every field in P6, from a one-hot copy of the stage
+    // One lookup of every field in P6
     logic [STAGES-1:0] stage_select;
 
     always_ff @(posedge clk) begin
@@ -180,7 +180,7 @@ module combiner
 
     logic [2:0] reg_x    [7:8];
     logic [2:0] reg_y    [7:8];
-    logic [3:0] written  [7:7];
+    logic [3:0] written_7;
     logic [2:0] sel_a    [7:8];
     logic [2:0] sel_b    [7:8];
     logic [2:0] sel_c    [7:8];
@@ -190,15 +190,15 @@ module combiner
     logic [1:0] scale    [7:11];
     logic       clamp    [7:11];
     logic [1:0] dest     [7:12];
-    logic [1:0] x_source [8:8];
-    logic [1:0] y_source [8:8];
     logic [1:0] x_source_7;
     logic [1:0] y_source_7;
+    logic [1:0] x_source_8;
+    logic [1:0] y_source_8;
 
     always_ff @(posedge clk) begin
         reg_x[7]   <= reg_x_6;
         reg_y[7]   <= reg_y_6;
-        written[7] <= written_6;
+        written_7  <= written_6;
         sel_a[7]   <= sel_a_6;
         sel_b[7]   <= sel_b_6;
         sel_c[7]   <= sel_c_6;
@@ -227,13 +227,13 @@ module combiner
             dest[k] <= dest[k-1];
         end
 
-        x_source[8] <= x_source_7;
-        y_source[8] <= y_source_7;
+        x_source_8 <= x_source_7;
+        y_source_8 <= y_source_7;
     end
 
     // Register sources by the initial-value rule
     always_comb begin
-        if (reg_x[7] == 3'd4 || (!reg_x[7][2] && written[7][reg_x[7][1:0]])) begin
+        if (reg_x[7] == 3'd4 || (!reg_x[7][2] && written_7[reg_x[7][1:0]])) begin
             x_source_7 = SOURCE_FILE;
         end else if (!reg_x[7][2]) begin
             x_source_7 = SOURCE_INIT;
@@ -241,7 +241,7 @@ module combiner
             x_source_7 = SOURCE_ZERO;
         end
 
-        if (reg_y[7] == 3'd4 || (!reg_y[7][2] && written[7][reg_y[7][1:0]])) begin
+        if (reg_y[7] == 3'd4 || (!reg_y[7][2] && written_7[reg_y[7][1:0]])) begin
             y_source_7 = SOURCE_FILE;
         end else if (!reg_y[7][2]) begin
             y_source_7 = SOURCE_INIT;
@@ -263,7 +263,7 @@ module combiner
         .value (round)
     );
 
-    // Full adders across a word: sum in the upper half, carry in the lower
+    // Row of full adders, sum in the upper half
     function automatic logic [43:0] compress(input logic [21:0] x, input logic [21:0] y, input logic [21:0] z);
         logic [21:0] sum;
         logic [21:0] carry;
@@ -321,10 +321,10 @@ module combiner
             // C2 operand select
             // ================================================================
 
-            // Every channel has its own copy of the fields from P9 on, as
-            // the channels of a lane lie along the width of the colour rows.
-            // Selects are decoded to one-hot, and initial values and the
-            // constant are looked up, a cycle ahead of their use.
+            // Every channel keeps its own fields from P9 on, as the channels
+            // of a lane lie along the width of the colour rows. Selects are
+            // decoded, and initial values and the constant looked up, a cycle
+            // ahead of their use.
             logic [2:0] sel_a_9;
             logic [2:0] sel_b_9;
             logic [2:0] sel_c_9;
@@ -341,10 +341,10 @@ module combiner
                 sel_b_9    <= sel_b[8];
                 sel_c_9    <= sel_c[8];
                 sel_d_9    <= sel_d[8];
-                x_source_9 <= x_source[8];
-                y_source_9 <= y_source[8];
-                x_pick_9   <= (x_source[8] == SOURCE_INIT) ? 4'd1 << reg_x[8][1:0] : 4'd0;
-                y_pick_9   <= (y_source[8] == SOURCE_INIT) ? 4'd1 << reg_y[8][1:0] : 4'd0;
+                x_source_9 <= x_source_8;
+                y_source_9 <= y_source_8;
+                x_pick_9   <= (x_source_8 == SOURCE_INIT) ? 4'd1 << reg_x[8][1:0] : 4'd0;
+                y_pick_9   <= (y_source_8 == SOURCE_INIT) ? 4'd1 << reg_y[8][1:0] : 4'd0;
                 k_pick_9   <= 4'd1 << ksel[8];
             end
 
@@ -357,9 +357,13 @@ module combiner
                 y_initial_9 = '0;
                 constant_9  = '0;
                 for (int r = 0; r < 4; r++) begin
-                    x_initial_9 = x_initial_9 | (x_pick_9[r] ? initial_value[r][ch*CHANNEL_BITS +: CHANNEL_BITS] : 11'd0);
-                    y_initial_9 = y_initial_9 | (y_pick_9[r] ? initial_value[r][ch*CHANNEL_BITS +: CHANNEL_BITS] : 11'd0);
-                    constant_9  = constant_9  | (k_pick_9[r] ? constant[r][ch*CHANNEL_BITS +: CHANNEL_BITS] : 11'd0);
+                    logic [10:0] initial_r;
+                    logic [10:0] constant_r;
+                    initial_r   = initial_value[r][ch*CHANNEL_BITS +: CHANNEL_BITS];
+                    constant_r  = constant[r][ch*CHANNEL_BITS +: CHANNEL_BITS];
+                    x_initial_9 = x_initial_9 | (x_pick_9[r] ? initial_r : 11'd0);
+                    y_initial_9 = y_initial_9 | (y_pick_9[r] ? initial_r : 11'd0);
+                    constant_9  = constant_9  | (k_pick_9[r] ? constant_r : 11'd0);
                 end
             end
 
@@ -438,79 +442,107 @@ module combiner
             // C3 multiply
             // ================================================================
 
-            // The product is reduced by full adders to a sum and a carry
-            // word, 22 bits wide so that their upper bits add up modulo
-            // 2^14 like the product itself. Only the low byte is added here,
-            // for its carry and for bit 7, where ROUND enters.
-            logic [21:0] partial [8];
-            logic [43:0] level_1 [2];
-            logic [43:0] level_2 [2];
-            logic [43:0] level_3;
-            logic [43:0] level_4;
-            logic [8:0]  low_byte;
-
-            always_comb begin
-                for (int i = 0; i < 8; i++) begin
-                    partial[i] = c_11[i] ? (22'(diff_11) << i) : 22'd0;
-                end
-                level_1[0] = compress(partial[0], partial[1], partial[2]);
-                level_1[1] = compress(partial[3], partial[4], partial[5]);
-                level_2[0] = compress(level_1[0][43:22], level_1[0][21:0], level_1[1][43:22]);
-                level_2[1] = compress(level_1[1][21:0], partial[6], partial[7]);
-                level_3    = compress(level_2[0][43:22], level_2[0][21:0], level_2[1][43:22]);
-                level_4    = compress(level_3[43:22], level_3[21:0], level_2[1][21:0]);
-                low_byte   = 9'(level_4[29:22]) + 9'(level_4[7:0]);
-            end
-
-            logic [13:0]        sum_12;
-            logic [13:0]        carry_12;
-            logic               low_carry_12;
-            logic               low_bit7_12;
-            logic signed [12:0] base_12;
+            // The product and 256 (a + d + bias) are reduced by full adders to
+            // a sum and a carry word, 22 bits wide so that their upper bits
+            // add up modulo 2^14 like the result itself. The low byte is added
+            // here, and its carry, with ROUND at bit 7, joins the upper bits
+            // through one more row of full adders.
             logic signed [12:0] offset;
+            logic        [21:0] term [11];
+            logic        [43:0] level_1 [3];
+            logic        [43:0] level_2 [2];
+            logic        [43:0] level_3 [2];
+            logic        [43:0] level_4;
+            logic        [43:0] level_5;
+            logic        [1:0]  low_top;
+            logic        [1:0]  low_carry;
+            logic        [13:0] upper_sum;
+            logic        [13:0] upper_carry;
 
             assign offset = bias_down ? -13'sd128 : bias_up ? 13'sd128 : 13'sd0;
 
-            // a + d + bias beside the product
+            always_comb begin
+                for (int i = 0; i < 8; i++) begin
+                    term[i] = c_11[i] ? (22'(diff_11) << i) : 22'd0;
+                end
+                term[8]     = 22'(a_11) << 8;
+                term[9]     = 22'(d_11) << 8;
+                term[10]    = 22'(offset) << 8;
+                level_1[0]  = compress(term[0], term[1], term[2]);
+                level_1[1]  = compress(term[3], term[4], term[5]);
+                level_1[2]  = compress(term[6], term[7], term[8]);
+                level_2[0]  = compress(level_1[0][43:22], level_1[0][21:0], level_1[1][43:22]);
+                level_2[1]  = compress(level_1[1][21:0], level_1[2][43:22], level_1[2][21:0]);
+                level_3[0]  = compress(level_2[0][43:22], level_2[0][21:0], level_2[1][43:22]);
+                level_3[1]  = compress(level_2[1][21:0], term[9], term[10]);
+                level_4     = compress(level_3[0][43:22], level_3[0][21:0], level_3[1][43:22]);
+                level_5     = compress(level_4[43:22], level_4[21:0], level_3[1][21:0]);
+                low_top     = 2'((9'(level_5[29:22]) + 9'(level_5[7:0])) >> 7);
+                low_carry   = 2'(low_top[1]) + 2'(round & low_top[0]);
+                upper_sum   = level_5[43:30] ^ level_5[21:8] ^ 14'(low_carry);
+                upper_carry = ((level_5[43:30] & level_5[21:8]) | (level_5[43:30] & 14'(low_carry))
+                              | (level_5[21:8] & 14'(low_carry))) << 1;
+            end
+
+            logic [13:0] sum_12;
+            logic [13:0] carry_12;
+
             always_ff @(posedge lane_clk) begin
-                sum_12       <= level_4[43:30];
-                carry_12     <= level_4[21:8];
-                low_carry_12 <= low_byte[8];
-                low_bit7_12  <= low_byte[7];
-                base_12      <= 13'(a_11) + 13'(d_11) + offset;
+                sum_12   <= upper_sum;
+                carry_12 <= upper_carry;
             end
 
             // ================================================================
             // C4 lerp sum, scale and clamp
             // ================================================================
 
-            logic               carry;
+            logic        [7:0]  value_low;
+            logic        [6:0]  value_high [2];
             logic signed [13:0] value;
-            logic signed [15:0] scaled;
+            logic        [10:0] scaled;
+            logic               negative;
+            logic        [3:0]  over_pixel;
+            logic        [3:0]  over_wide;
+            logic        [3:0]  under_wide;
+            logic               above_pixel;
+            logic               above_wide;
+            logic               below_wide;
             logic signed [10:0] clamped;
 
-            // ROUND is added at bit 7 of the lerp sum, which reaches bit 8 only as this carry
-            assign carry = round & low_bit7_12;
-            assign value = 14'(base_12) + sum_12 + carry_12 + 14'(low_carry_12) + 14'(carry);
+            // Carry select
+            assign value_low     = 8'(sum_12[6:0]) + 8'(carry_12[6:0]);
+            assign value_high[0] = sum_12[13:7] + carry_12[13:7];
+            assign value_high[1] = sum_12[13:7] + carry_12[13:7] + 7'd1;
+            assign value         = {value_low[7] ? value_high[1] : value_high[0], value_low[6:0]};
 
+            // Clamp bounds on the unscaled value, one per scale
             always_comb begin
-                scaled = (scale_by[0] ? 16'(value) : 16'd0)
-                       | (scale_by[1] ? 16'(value) <<< 1 : 16'd0)
-                       | (scale_by[2] ? 16'(value) <<< 2 : 16'd0)
-                       | (scale_by[3] ? 16'(value >>> 1) : 16'd0);
+                scaled = (scale_by[0] ? 11'(value) : 11'd0)
+                       | (scale_by[1] ? 11'(value <<< 1) : 11'd0)
+                       | (scale_by[2] ? 11'(value <<< 2) : 11'd0)
+                       | (scale_by[3] ? 11'(value >>> 1) : 11'd0);
+
+                negative   = value < 0;
+                over_pixel = {value > 511,  value > 63,   value > 127,  value > 255};
+                over_wide  = {value > 2047, value > 255,  value > 511,  value > 1023};
+                under_wide = {value < -2048, value < -256, value < -512, value < -1024};
+
+                above_pixel = |(over_pixel & scale_by);
+                above_wide  = |(over_wide & scale_by);
+                below_wide  = |(under_wide & scale_by);
 
                 if (clamp_pixel) begin
-                    if (scaled < 0) begin
+                    if (negative) begin
                         clamped = 11'sd0;
-                    end else if (scaled > 255) begin
+                    end else if (above_pixel) begin
                         clamped = 11'sd255;
                     end else begin
                         clamped = scaled[10:0];
                     end
                 end else begin
-                    if (scaled < -1024) begin
+                    if (below_wide) begin
                         clamped = -11'sd1024;
-                    end else if (scaled > 1023) begin
+                    end else if (above_wide) begin
                         clamped = 11'sd1023;
                     end else begin
                         clamped = scaled[10:0];
@@ -531,8 +563,8 @@ module combiner
             logic [7:0] low_13;
 
             always_ff @(posedge lane_clk) begin
-                below_13 <= scaled[15];
-                above_13 <= scaled[14:8] != 7'd0;
+                below_13 <= negative;
+                above_13 <= above_pixel;
                 low_13   <= scaled[7:0];
             end
 
@@ -584,10 +616,10 @@ module combiner
         if (rst_n && valid[8]) begin
             for (int k = 9; k <= 12; k++) begin
                 if (valid[k] && !last[k] && slot[k] == slot[8] && pair[k] == pair[8]) begin
-                    assert (!(x_source[8] == SOURCE_FILE
+                    assert (!(x_source_8 == SOURCE_FILE
                               && word[stage[8]][REG_X_LSB +: 3] == {1'b0, word[stage[k]][DEST_LSB +: 2]}))
                         else $error("operand X read ahead of a pending write");
-                    assert (!(y_source[8] == SOURCE_FILE
+                    assert (!(y_source_8 == SOURCE_FILE
                               && word[stage[8]][REG_Y_LSB +: 3] == {1'b0, word[stage[k]][DEST_LSB +: 2]}))
                         else $error("operand Y read ahead of a pending write");
                 end

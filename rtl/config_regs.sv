@@ -15,6 +15,7 @@ module config_regs
 
     input                              read_valid,
     input        [7:0]                 read_addr,
+    output logic                       status_next,
     output logic                       status_valid,
     output logic [7:0]                 status_addr,
     output logic [COLOR_BITS-1:0]      status_value,
@@ -234,11 +235,9 @@ module config_regs
     // Register read
     // ========================================================================
 
-    // A read takes three cycles. The first registers a one-hot select per
-    // register and a copy of the status word, the second one AND-OR tree per
-    // group of registers, which may lie far apart, and the third joins the
-    // groups. A write taken after the read changes its register only at the
-    // end of the second cycle, so the read still sees the value before it.
+    // A read takes three cycles: selects and status word, group reads, and
+    // their join. A write taken after the read changes its register only at
+    // the end of the second cycle, so the read still sees the value before it.
     logic                   read_held    [2];
     logic [7:0]             read_address [2];
     logic [STAGES-1:0]      read_stage;
@@ -275,8 +274,7 @@ module config_regs
         status_word <= {quad_count, 14'd0, range_flag, link_error};
     end
 
-    // Constants and initial values are 44 bits wide, so their selects are
-    // kept twice, one copy for each half
+    // Select copies per half word
     for (genvar half = 0; half < 2; half++) begin : g_read_half
         logic [3:0] const_select;
         logic [3:0] init_select;
@@ -339,6 +337,8 @@ module config_regs
         matrix_value <= matrix_read;
         status_read  <= read_status ? status_word : 32'd0;
     end
+
+    assign status_next = read_held[1];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

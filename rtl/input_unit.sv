@@ -48,27 +48,27 @@ module input_unit
     // Skid buffer
     // ========================================================================
 
-    // Both pointers are kept in several copies, so that no copy drives more
-    // than 16 data bits. The last copy of the read pointer steers the kind.
-    localparam int COPIES = 13;
+    // Pointer copies per 16 bits, the last for the kind
+    localparam int READ_COPIES  = 13;
+    localparam int WRITE_COPIES = 13;
 
-    logic [1:0]        entry_kind [2];
-    logic [191:0]      entry_data [2];
-    logic              write_ptr;
-    logic              read_ptr;
-    logic [COPIES-1:0] entry_open [2];
-    logic [COPIES-1:0] read_copy;
-    logic [1:0]        entry_count;
-    logic [1:0]        write_count;
-    logic              push;
-    logic              pop;
-    logic [1:0]        head_kind;
-    logic [191:0]      head_data;
-    logic              head_valid;
+    logic [1:0]              entry_kind [2];
+    logic [191:0]            entry_data [2];
+    logic                    write_ptr;
+    logic                    read_ptr;
+    logic [WRITE_COPIES-1:0] entry_open [2];
+    logic [READ_COPIES-1:0]  read_copy;
+    logic [1:0]              entry_count;
+    logic [1:0]              write_count;
+    logic                    push;
+    logic                    pop;
+    logic [1:0]              head_kind;
+    logic [191:0]            head_data;
+    logic                    head_valid;
 
     assign push       = rast_valid && rast_ready;
     assign head_valid = entry_count != 2'd0;
-    assign head_kind  = entry_kind[read_copy[COPIES-1]];
+    assign head_kind  = entry_kind[read_copy[READ_COPIES-1]];
 
     for (genvar k = 0; k < 12; k++) begin : g_head
         assign head_data[k*16 +: 16] = entry_data[read_copy[k]][k*16 +: 16];
@@ -84,26 +84,33 @@ module input_unit
                     entry_data[e][k*16 +: 16] <= rast_data[k*16 +: 16];
                 end
             end
-            if (entry_open[e][COPIES-1]) begin
+            if (entry_open[e][WRITE_COPIES-1]) begin
                 entry_kind[e] <= rast_kind;
             end
         end
     end
 
-    // A waiting config write holds rast_ready low until it takes effect
+    // A waiting config write holds rast_ready low until it takes effect.
+    // rast_valid and rast_kind arrive late, so the outcomes with and without
+    // a packet are prepared and the port chooses between them.
+    logic       pop_write;
     logic [1:0] count_next;
     logic [1:0] write_count_next;
     logic       write_ptr_next;
     logic       read_ptr_next;
+    logic       ready_hold;
+    logic       ready_take;
     logic       ready_next;
 
     always_comb begin
+        pop_write        = pop && head_kind == KIND_WRITE;
         count_next       = entry_count + {1'b0, push} - {1'b0, pop};
-        write_count_next = write_count + {1'b0, push && rast_kind == KIND_WRITE}
-                                       - {1'b0, pop && head_kind == KIND_WRITE};
+        write_count_next = write_count + {1'b0, push && rast_kind == KIND_WRITE} - {1'b0, pop_write};
         write_ptr_next   = write_ptr ^ push;
         read_ptr_next    = read_ptr ^ pop;
-        ready_next       = count_next != 2'd2 && write_count_next == 2'd0;
+        ready_hold       = entry_count - {1'b0, pop} != 2'd2 && write_count - {1'b0, pop_write} == 2'd0;
+        ready_take       = entry_count + 2'd1 - {1'b0, pop} != 2'd2 && write_count - {1'b0, pop_write} == 2'd0;
+        ready_next       = push ? ready_take && rast_kind != KIND_WRITE : ready_hold;
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -122,29 +129,42 @@ module input_unit
         end
     end
 
-    for (genvar k = 0; k < COPIES; k++) begin : g_copy
+    for (genvar k = 0; k < READ_COPIES; k++) begin : g_read_copy
         logic read_at;
+
+        (* keep *)
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                read_at <= 1'b0;
+            end else begin
+                read_at <= read_ptr_next;
+            end
+        end
+
+        assign read_copy[k] = read_at;
+    end
+
+    for (genvar k = 0; k < WRITE_COPIES; k++) begin : g_write_copy
         logic open_0;
         logic open_1;
 
         (* keep *)
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
-                read_at <= 1'b0;
-                open_0  <= 1'b0;
-                open_1  <= 1'b0;
+                open_0 <= 1'b0;
+                open_1 <= 1'b0;
+            end else if (push) begin
+                open_0 <= ready_take && rast_kind != KIND_WRITE && write_ptr;
+                open_1 <= ready_take && rast_kind != KIND_WRITE && !write_ptr;
             end else begin
-                read_at <= read_ptr_next;
-                open_0  <= ready_next && !write_ptr_next;
-                open_1  <= ready_next && write_ptr_next;
+                open_0 <= ready_hold && !write_ptr;
+                open_1 <= ready_hold && write_ptr;
             end
         end
 
-        assign read_copy[k]     = read_at;
         assign entry_open[0][k] = open_0;
         assign entry_open[1][k] = open_1;
     end
-
 
     // ========================================================================
     // Packet processing
@@ -218,8 +238,8 @@ module input_unit
 
     assign quad_done = pair_done && second;
 
-    // Status events reach the configuration a cycle late, which a read
-    // cannot see, because it leaves the buffer in a cycle of its own.
+    // Status events are registered. A read cannot see the delay, because it
+    // leaves the buffer in a cycle of its own.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             error_set     <= 1'b0;
@@ -261,8 +281,7 @@ module input_unit
                 settle <= settle - 2'd1;
             end
 
-            // Reads are three cycles apart, which the reorder entry of the
-            // status packet and the configuration's read pipeline need
+            // Reads are three cycles apart, the length of the read pipeline
             if (take_read) begin
                 read_gap <= 2'd2;
             end else if (read_gap != 2'd0) begin
@@ -275,8 +294,8 @@ module input_unit
                 alloc_slot <= alloc_slot + 4'd1;
             end
 
-            // A slot that leaves the busy set is seen a cycle late, and no
-            // slot can become busy while it is the one to allocate
+            // A released slot is seen a cycle late. No slot turns busy while
+            // it is the one to allocate.
             alloc_free <= quad_done ? !slot_busy[alloc_slot + 4'd1] : !slot_busy[alloc_slot];
             if (quad_done && !spill_load) begin
                 activate_slot <= alloc_slot;
@@ -298,19 +317,19 @@ module input_unit
         end
     end
 
-    // The set to write next is registered a cycle ahead, in one copy per
-    // 16 data bits. It reads the flags of the configuration, which is why a
-    // config write settles for three cycles.
-    logic [2:0] needed_next;
+    // The set to write next is registered a cycle ahead. It reads the flags
+    // of the configuration, which is why a config write settles for three
+    // cycles.
+    logic       set_zero_next;
     logic [4:0] set_one;
 
     always_comb begin
         if (pair_done) begin
-            needed_next = {uses_reg4, uses_set};
+            set_zero_next = uses_set[0];
         end else if (slot_ready) begin
-            needed_next = remaining;
+            set_zero_next = remaining[0];
         end else begin
-            needed_next = needed;
+            set_zero_next = needed[0];
         end
     end
 
@@ -322,7 +341,7 @@ module input_unit
             if (!rst_n) begin
                 select <= 1'b0;
             end else begin
-                select <= !needed_next[0];
+                select <= !set_zero_next;
             end
         end
 
@@ -367,8 +386,7 @@ module input_unit
         end
     end
 
-    // The head pointer is copied for the data read, so that no copy drives
-    // more than 22 bits
+    // Head pointer copies
     for (genvar k = 0; k < 5; k++) begin : g_spill_copy
         logic [SPILL_BITS-1:0] head_at;
 
@@ -385,7 +403,9 @@ module input_unit
     end
 
     always_ff @(posedge clk) begin
-        if (spill_load) begin
+        // The tail entry is free whenever there is room, so it loads before
+        // the decision to spill
+        if (spill_room) begin
             spill_addr[spill_tail]   <= {alloc_slot, second};
             spill_data[spill_tail]   <= raster_color;
             spill_starts[spill_tail] <= second;

@@ -25,6 +25,7 @@ module output_unit
     input        [1:0]  result_lanes,
     input        [63:0] result_pixels,
 
+    input               status_next,
     input               status_valid,
     input        [7:0]  status_addr,
     input        [43:0] status_value,
@@ -48,13 +49,13 @@ module output_unit
     // ========================================================================
 
     // Pair reservations arrive a cycle after their pick, so the scheduler
-    // also needs to know whether two entries are free. It has its own copies
-    // of the flags.
+    // also needs to know whether two entries are free.
     logic       pop;
     logic [4:0] count_next;
 
     assign count_next = count + 5'(reserve_pair) + 5'(reserve_status) - 5'(pop);
 
+    (* keep *)
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             count    <= '0;
@@ -69,6 +70,7 @@ module output_unit
         end
     end
 
+    // Own copies for the pick
     (* keep *)
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -92,10 +94,10 @@ module output_unit
     // Entry writes
     // ========================================================================
 
-    // Entry writes are decoded a cycle ahead from the P13 copy of the issue,
-    // with one enable per 16 data bits
+    // Write enables a cycle ahead, per 16 bits
     logic [1:0] write_entry [E];
     logic [3:0] write_part  [E];
+    logic [3:0] status_part [E];
     logic       write_second;
     logic [1:0] write_lanes_held;
 
@@ -106,19 +108,28 @@ module output_unit
         logic part_1;
         logic part_2;
         logic part_3;
+        logic status_0;
+        logic status_1;
+        logic status_2;
+        logic status_3;
 
         (* keep *)
         always_ff @(posedge clk) begin
-            lane_0 <= write_valid && write_rob == 4'(e) && write_lanes[0];
-            lane_1 <= write_valid && write_rob == 4'(e) && write_lanes[1];
-            part_0 <= write_valid && write_rob == 4'(e) && write_lanes[0];
-            part_1 <= write_valid && write_rob == 4'(e) && write_lanes[0];
-            part_2 <= write_valid && write_rob == 4'(e) && write_lanes[1];
-            part_3 <= write_valid && write_rob == 4'(e) && write_lanes[1];
+            lane_0   <= write_valid && write_rob == 4'(e) && write_lanes[0];
+            lane_1   <= write_valid && write_rob == 4'(e) && write_lanes[1];
+            part_0   <= write_valid && write_rob == 4'(e) && write_lanes[0];
+            part_1   <= write_valid && write_rob == 4'(e) && write_lanes[0];
+            part_2   <= write_valid && write_rob == 4'(e) && write_lanes[1];
+            part_3   <= write_valid && write_rob == 4'(e) && write_lanes[1];
+            status_0 <= status_next && status_entry[e];
+            status_1 <= status_next && status_entry[e];
+            status_2 <= status_next && status_entry[e];
+            status_3 <= status_next && status_entry[e];
         end
 
         assign write_entry[e] = {lane_1, lane_0};
         assign write_part[e]  = {part_3, part_2, part_1, part_0};
+        assign status_part[e] = {status_3, status_2, status_1, status_0};
     end
 
     always_ff @(posedge clk) begin
@@ -126,9 +137,16 @@ module output_unit
         write_lanes_held <= write_valid ? write_lanes : 2'b00;
     end
 
+    // Status write enables
     logic [E-1:0] status_write;
 
-    assign status_write = status_valid ? status_entry : '0;
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            status_write <= '0;
+        end else begin
+            status_write <= status_next ? status_entry : '0;
+        end
+    end
 
     // A status entry keeps its address in the top byte, which a value never uses
     logic [63:0] status_word;
@@ -166,7 +184,7 @@ module output_unit
             for (int k = 0; k < 4; k++) begin
                 if (write_part[e][k]) begin
                     data[e][k*16 +: 16] <= result_pixels[k*16 +: 16];
-                end else if (status_write[e]) begin
+                end else if (status_part[e][k]) begin
                     data[e][k*16 +: 16] <= status_word[k*16 +: 16];
                 end
             end
@@ -179,7 +197,7 @@ module output_unit
 
     // The head entry is held in a register of its own, which takes the
     // writes to the head and loads the entry after it when the head moves
-    // on. The one-hot pointer to that entry has a copy per 16 data bits.
+    // on, so the blender side never reads the buffer.
     logic [E-1:0] after;
     logic [E-1:0] after_part [4];
 
@@ -209,7 +227,7 @@ module output_unit
         end
     end
 
-    // Writes that meet the head or the entry after it
+    // Head and next entry
     logic [1:0]  head_hit;
     logic        head_status_hit;
     logic [1:0]  after_hit;
@@ -245,6 +263,8 @@ module output_unit
 
     logic [1:0]  stage_written;
     logic        stage_status;
+    logic        packet_status;
+    logic        kind_next;
     logic        stage_second;
     logic [63:0] stage_data;
 
@@ -258,13 +278,28 @@ module output_unit
         end
     end
 
+    always_comb begin
+        if (pop) begin
+            kind_next = after_hit == 2'b00 && (after_status || after_status_hit);
+        end else if (head_hit != 2'b00) begin
+            kind_next = 1'b0;
+        end else begin
+            kind_next = stage_status || head_status_hit;
+        end
+    end
+
+    // Second copy of the kind for the packet
+    (* keep *)
+    always_ff @(posedge clk) begin
+        stage_status  <= kind_next;
+        packet_status <= kind_next;
+    end
+
     always_ff @(posedge clk) begin
         if (pop) begin
             if (after_hit != 2'b00) begin
-                stage_status <= 1'b0;
                 stage_second <= write_second;
             end else begin
-                stage_status <= after_status || after_status_hit;
                 stage_second <= after_second;
             end
             for (int lane = 0; lane < 2; lane++) begin
@@ -278,10 +313,7 @@ module output_unit
             end
         end else begin
             if (head_hit != 2'b00) begin
-                stage_status <= 1'b0;
                 stage_second <= write_second;
-            end else if (head_status_hit) begin
-                stage_status <= 1'b1;
             end
             for (int lane = 0; lane < 2; lane++) begin
                 if (head_hit[lane]) begin
@@ -308,9 +340,9 @@ module output_unit
     logic [79:0] skid_data;
 
     assign pop         = stage_written == 2'b11 && !skid_valid;
-    assign header      = stage_status ? {8'h80, stage_data[63:56]}
-                                      : {1'b0, stage_second, 2'b00, quad_number};
-    assign head_packet = {header, stage_status ? {8'h00, stage_data[55:0]} : stage_data};
+    assign header      = packet_status ? {8'h80, stage_data[63:56]}
+                                       : {1'b0, stage_second, 2'b00, quad_number};
+    assign head_packet = {header, packet_status ? {8'h00, stage_data[55:0]} : stage_data};
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -332,7 +364,7 @@ module output_unit
         end
     end
 
-    // Copies of the skid flag for the output multiplexer, one per 27 bits
+    // Skid flag copies
     logic [2:0] skid_full;
 
     for (genvar k = 0; k < 3; k++) begin : g_skid
@@ -388,6 +420,8 @@ module output_unit
                 else $error("reorder buffer over-reserved");
             assert (written_now == 2'b00)
                 else $error("reorder entry lane written twice");
+            assert ((status_write != '0) == status_valid)
+                else $error("status value out of step with its entry");
             assert (stage_written == head_written)
                 else $error("head register differs from the head entry");
             assert (result_valid == (write_lanes_held != 2'b00))

@@ -84,19 +84,19 @@ module scheduler
     // P0 pick
     // ========================================================================
 
-    // Readiness is registered a cycle ahead (runnable, not parked, spacing
-    // run out, not issued in the cycle before), so only the reservation turn
-    // is added here. The issue of the cycle before is booked in P1, and its
+    // Readiness is registered a cycle ahead. The issue of the cycle before
+    // is booked only in P1, so its context is masked here and its
     // reservation counts against the free entries.
     logic [C-1:0] ready;
+    logic [C-1:0] issued;
     logic [C-1:0] turn_after;
     logic [C-1:0] turn_open;
     logic [C-1:0] eligible;
     logic [C-1:0] older;
     logic [3:0]   oldest_slot;
 
-    // Age order from the allocation pointer of the cycle before, which only
-    // steers the choice among eligible contexts
+    // Age order is taken a cycle late, which only steers the choice among
+    // eligible contexts
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             oldest_slot <= '0;
@@ -117,12 +117,11 @@ module scheduler
     // A first issue of a last stage needs its turn in arrival order and a free entry
     always_comb begin
         for (int c = 0; c < C; c++) begin
-            eligible[c] = ready[c] && (!at_last[c] || reserved[c] || turn_open[c]);
+            eligible[c] = ready[c] && !issued[c] && (!at_last[c] || reserved[c] || turn_open[c]);
         end
     end
 
-    // Fields that travel with the pick: stage, done lanes, last, first
-    // issue of the last stage, owner and coordinate set
+    // Fields carried with the pick
     localparam int FIELDS = 10;
 
     logic [C-1:0]        owner_context;
@@ -136,8 +135,7 @@ module scheduler
         end
     end
 
-    // Lowest requesting context, by a tree of two-way choices that carries
-    // its index and fields. Node n has children 2n and 2n + 1.
+    // First request by a tree of choices, node n over 2n and 2n + 1
     function automatic logic [FIELDS+5:0] first_of(input logic [C-1:0] request,
                                                     input logic [C*FIELDS-1:0] values);
         logic              valid [2*C];
@@ -156,7 +154,7 @@ module scheduler
         return {valid[1], index[1], value[1]};
     endfunction
 
-    // Both age classes are resolved side by side and chosen at the end
+    // Both age classes side by side
     logic [FIELDS+5:0] older_first;
     logic [FIELDS+5:0] any_first;
     logic [FIELDS+4:0] first;
@@ -180,15 +178,7 @@ module scheduler
     assign coord_read_enable = pick_valid && !pick_hold;
     assign coord_read_addr   = {2'b00, pick_index, pick_coord};
 
-    logic [C-1:0] pick;
-
-    always_comb begin
-        for (int c = 0; c < C; c++) begin
-            pick[c] = coord_read_enable && pick_index == 5'(c);
-        end
-    end
-
-    // Issue registers, kept apart from the scheduler's own copies
+    // Issue registers for the texture unit alone
     (* keep *)
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -235,8 +225,7 @@ module scheduler
         p1_last  <= pick_last;
     end
 
-    // Copies of the reservation flag: one for the pick, one for each half of
-    // the turn register and one for the contexts' reservations
+    // Copies of the reservation flag
     for (genvar k = 0; k < 4; k++) begin : g_turn_copy
         logic moves;
 
@@ -251,8 +240,6 @@ module scheduler
 
         assign turn_moves[k] = moves;
     end
-
-    logic [C-1:0] issued;
 
     always_comb begin
         for (int c = 0; c < C; c++) begin
@@ -301,7 +288,7 @@ module scheduler
         end
     end
 
-    // Properties of the stage that follows, looked up once per issue
+    // Properties of the next stage
     logic [3:0] stage_plus_one;
     logic [3:0] stage_plus_two;
 
@@ -342,8 +329,7 @@ module scheduler
     // P5 lookup result
     // ========================================================================
 
-    // Each outcome is one signal to all contexts, which the context of the
-    // lookup takes from a one-hot register
+    // One broadcast signal per outcome
     logic [1:0] lk_lanes_now;
     logic       lk_complete;
     logic       lk_finish;
@@ -403,7 +389,7 @@ module scheduler
             reserve_turn <= C'(1);
         end else begin
             runnable <= runnable_next;
-            ready    <= runnable_next & ~parked_next & cooled_next & ~pick;
+            ready    <= runnable_next & ~parked_next & cooled_next;
             if (turn_moves[1]) begin
                 reserve_turn[C/2-1:0] <= turn_after[C/2-1:0];
             end
@@ -421,7 +407,7 @@ module scheduler
         end
     end
 
-    // Every other field is set when its context is activated
+    // These fields need no reset, because activation sets them
     always_ff @(posedge clk) begin
         parked <= parked_next;
 
@@ -470,8 +456,7 @@ module scheduler
     // P6 to P13 result tracking
     // ========================================================================
 
-    // The output unit decodes its entry writes and the input unit plans its
-    // colour writes from these copies, not from the combiner far away.
+    // Copies for the output and input units, which lie far from the combiner
     logic       result_track [6:13];
     logic       write_track  [6:13];
     logic [1:0] lanes_track  [6:13];
@@ -533,7 +518,14 @@ module scheduler
     end
 
     // Cycles since each context's previous issue, saturating at 7
-    logic [2:0] since_issue [C];
+    logic [C-1:0] pick;
+    logic [2:0]   since_issue [C];
+
+    always_comb begin
+        for (int c = 0; c < C; c++) begin
+            pick[c] = coord_read_enable && pick_index == 5'(c);
+        end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

@@ -88,6 +88,7 @@ module sloe_pxp
     logic [43:0] cfg_write_data;
     logic        cfg_read_valid;
     logic [7:0]  cfg_read_addr;
+    logic        status_next;
     logic        status_valid;
     logic [7:0]  status_addr;
     logic [43:0] status_value;
@@ -103,6 +104,7 @@ module sloe_pxp
         .write_data       (cfg_write_data),
         .read_valid       (cfg_read_valid),
         .read_addr        (cfg_read_addr),
+        .status_next      (status_next),
         .status_valid     (status_valid),
         .status_addr      (status_addr),
         .status_value     (status_value),
@@ -424,6 +426,7 @@ module sloe_pxp
         .result_pair    (result_pair),
         .result_lanes   (result_lanes),
         .result_pixels  (result_pixels),
+        .status_next    (status_next),
         .status_valid   (status_valid),
         .status_addr    (status_addr),
         .status_value   (status_value),
