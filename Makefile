@@ -9,7 +9,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 SIGNOFF_CONFIG := signoff/sloe_pxp.toml
 SIGNOFF_OUT    := build/signoff
 
-.PHONY: all help ci model bench signoff signoff-function signoff-early checks clean
+.PHONY: all help ci model signoff signoff-function signoff-early distclean
 all: flow-final
 
 help:
@@ -45,5 +45,5 @@ signoff-early: flow-place
 signoff: flow-final
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full
 
-clean:
+distclean:
 	rm -rf build/*

@@ -5,3 +5,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 004-gain-buffering,3_place,-0.034,-0.068,-0.670,,,1372677,gain buffering before stock repair; RTL grew
 005-resized-core,3_place,-0.714,-3.929,-0.668,,,1387370,core 2715.84 x 1697.22; 220 spare clusters
 006-final-placement,3_place,-1.046,-1.275,-0.646,,,1476862,core 2774.40 x 1735.02; 230 spare clusters; hold with ideal clocks
+007-ci-clean-clone,3_place,-0.512,-1.515,-0.645,,,1483805,clean clone of 7c61b74; CI passed in 28 min
