@@ -371,9 +371,16 @@ Reset        Effect
 ===========  =====================================================================================
 
 ``mrst_n`` must also reset the memory controller's fill port, so that no beat
-of an abandoned line is returned after the reset. Each ready output rises no
-earlier than the first ``clk`` or ``mclk`` edge after the logic behind it
-has left reset, and a transfer in that first cycle is taken as usual.
+of an abandoned line is returned after the reset. Each reset is released
+through two flip-flops of the clock it serves, so the logic behind a port
+leaves reset on the second rising edge of that clock after the reset input
+rises. ``rast_ready`` rises on the third rising ``clk`` edge after ``rst_n``
+rises. ``fill_req_valid`` can first rise on the fifth rising ``mclk`` edge
+after ``mrst_n`` rises, and ``fill_rsp_ready`` on the sixth, because the
+request also crosses two flip-flops from ``clk`` and a line must be requested
+before its beats are taken. ``rst_n`` does not hold the fill outputs low, and
+``mrst_n`` does not hold ``rast_ready`` low. A transfer in the first cycle of
+a ready output is taken as usual.
 
 8 Requests that meet
 ====================

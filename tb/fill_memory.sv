@@ -18,6 +18,7 @@ module fill_memory (
     input  int          ready_delay_max,
     input  int          gap_percent,
     input  int          latency_max,
+    input  logic        hold_beats,
 
     output logic        line_active,
     output int          beats_taken,
@@ -165,7 +166,8 @@ module fill_memory (
                     lines_completed++;
                 end
             end
-            if (line_active && !request_taken && !fill_rsp_valid) begin
+            // A held line offers no new beat, and a beat already offered stays
+            if (line_active && !request_taken && !fill_rsp_valid && !hold_beats) begin
                 if (latency > 0) begin
                     latency--;
                 end else if (int'($urandom_range(99, 0)) >= gap_percent) begin

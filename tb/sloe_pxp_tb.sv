@@ -14,7 +14,6 @@ module sloe_pxp_tb;
     real clk_period;
     real mclk_period;
     real drive_delay;
-    real action_delay;
 
     logic         clk;
     logic         mclk;
@@ -72,6 +71,7 @@ module sloe_pxp_tb;
     int          fill_ready_delay_max;
     int          fill_gap_percent;
     int          fill_latency_max;
+    logic        fill_hold;
     logic        fill_line_active;
     int          fill_beats_taken;
     int          fill_lines_requested;
@@ -92,6 +92,7 @@ module sloe_pxp_tb;
         .ready_delay_max (fill_ready_delay_max),
         .gap_percent     (fill_gap_percent),
         .latency_max     (fill_latency_max),
+        .hold_beats      (fill_hold),
         .line_active     (fill_line_active),
         .beats_taken     (fill_beats_taken),
         .lines_requested (fill_lines_requested),
@@ -261,19 +262,90 @@ module sloe_pxp_tb;
         if (fill_line_active) fail("fill line still open");
     endtask
 
-    task automatic core_reset_assert();
+    // The phase is a fraction of a clk period after the edge
+    task automatic core_reset_assert(real phase = 0.25);
         @(posedge clk);
-        #(action_delay);
+        #(phase * clk_period);
         rst_n      = 1'b0;
         rast_valid = 1'b0;
         raster.packets.delete();
         model.reset();
     endtask
 
-    task automatic core_reset_release();
+    task automatic core_reset_release(real phase = 0.25);
         @(posedge clk);
-        #(action_delay);
+        #(phase * clk_period);
         rst_n = 1'b1;
+    endtask
+
+    // Away from both clk edges
+    function automatic real random_phase();
+        return real'($urandom_range(450, 50) + 500 * $urandom_range(1, 0)) / 1000.0;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Release edges
+    // ------------------------------------------------------------------------
+
+    localparam int CORE_READY_EDGE = 3;
+    localparam int FILL_VALID_EDGE = 5;
+    localparam int FILL_READY_EDGE = 6;
+
+    // Called just after rst_n rises, with a packet waiting
+    task automatic check_core_release();
+        int edges;
+        edges = 0;
+        do begin
+            @(posedge clk);
+            edges++;
+            @(negedge clk);
+        end while (!rast_ready && edges < 100);
+        $display("rast_ready rose on clk edge %0d after the core reset", edges);
+        if (!rast_ready) fail("rast_ready did not rise after the core reset");
+        else if (edges != CORE_READY_EDGE) begin
+            fail($sformatf("rast_ready rose on clk edge %0d after rst_n, expected %0d",
+                           edges, CORE_READY_EDGE));
+        end
+        if (rast_ready && !rast_valid) fail("first packet not presented when rast_ready rose");
+    endtask
+
+    // Called just after mrst_n rises. The bound is met exactly only when a
+    // request waits on the clk side and mclk is slow enough for it to cross
+    // before the mclk side leaves reset.
+    task automatic check_memory_release(bit check_line, bit [23:0] line);
+        int edges;
+        int valid_edge;
+        int ready_edge;
+        edges      = 0;
+        valid_edge = 0;
+        ready_edge = 0;
+        while (ready_edge == 0 && edges < 2000) begin
+            @(posedge mclk);
+            edges++;
+            @(negedge mclk);
+            if (fill_req_valid && valid_edge == 0) begin
+                valid_edge = edges;
+                if (fill_ready_delay_max == 0 && !fill_req_ready) begin
+                    fail("fill port not ready in the first request cycle");
+                end else if (check_line && fill_req_addr != line) begin
+                    fail($sformatf("first request %06h after the memory reset, expected %06h",
+                                   fill_req_addr, line));
+                end
+            end
+            if (fill_rsp_ready && ready_edge == 0) ready_edge = edges;
+        end
+        $display("after the memory reset fill_req_valid rose on mclk edge %0d, fill_rsp_ready on %0d",
+                 valid_edge, ready_edge);
+        if (valid_edge == 0) fail("no request after the memory reset");
+        else if (valid_edge < FILL_VALID_EDGE) begin
+            fail($sformatf("fill_req_valid rose on mclk edge %0d after mrst_n, before edge %0d",
+                           valid_edge, FILL_VALID_EDGE));
+        end
+        if (ready_edge == 0) fail("fill_rsp_ready did not rise after the memory reset");
+        else if (ready_edge < FILL_READY_EDGE) begin
+            fail($sformatf("fill_rsp_ready rose on mclk edge %0d after mrst_n, before edge %0d",
+                           ready_edge, FILL_READY_EDGE));
+        end
     endtask
 
     task automatic memory_reset_assert();
@@ -326,8 +398,10 @@ module sloe_pxp_tb;
     endtask
 
     // ------------------------------------------------------------------------
-    // Run workload: sustained rate at S = 1, 2 and 8
+    // Run workload: sustained rate at S = 8, 2 and 1
     // ------------------------------------------------------------------------
+
+    localparam real PEAK_RATE = 2.0;
 
     task automatic test_workload();
         int         stage_counts [3];
@@ -338,8 +412,8 @@ module sloe_pxp_tb;
         bit [35:0]  words [16];
         bit [383:0] quads [$];
 
-        stage_counts = '{1, 2, 8};
-        quad_counts  = '{320, 160, 64};
+        stage_counts = '{8, 2, 1};
+        quad_counts  = '{64, 160, 320};
         textures     = '{1, 2, 3, 4, 1, 2, 3, 4};
         lowest       = 99.0;
 
@@ -352,26 +426,41 @@ module sloe_pxp_tb;
         raster.random_colours();
 
         for (int phase = 0; phase < 3; phase++) begin
-            for (int n = 0; n < 16; n++) begin
-                words[n] = stimulus::random_stage(n == stage_counts[phase] - 1,
-                                                  stage_counts[phase] == 1 ? 0 : textures[n % 8],
-                                                  1'($urandom), 0, 1'b0);
+
+            // Words past the last stage alternate the coordinate set and read
+            // register 4. The later phases write only their own stages, so these
+            // stay behind and must not cost a coordinate write.
+            if (stage_counts[phase] == 8) begin
+                for (int n = 0; n < 16; n++) begin
+                    words[n] = stimulus::random_stage(n == 7, textures[n % 8], 1'($urandom), 0, 1'b0);
+                end
+                for (int n = 8; n < 16; n++) begin
+                    words[n][31]  = 1'(n);
+                    words[n][2:0] = 3'd4;
+                end
+                raster.stages(words);
             end
 
             // Texel times rasterized colour, then a blend with a second texture
             // on the other coordinate set
             if (stage_counts[phase] == 1) begin
                 words[0] = stimulus::stage(4, 0, 0, 3, 1, 0, 0, 0, 0, 1'b1, 0, 1'b1, 0, 1'($urandom), 0, 1'b0);
+                raster.write_register(ADDR_STAGE, 64'(words[0]));
             end
             if (stage_counts[phase] == 2) begin
                 words[0] = stimulus::stage(4, 0, 0, 3, 1, 0, 0, 0, 0, 1'b1, 0, 1'b0, 1, 1'b0, 0, 1'b0);
                 words[1] = stimulus::stage(0, 4, 1, 3, 7, 0, 0, 0, 0, 1'b1, 0, 1'b1, 2, 1'b1, 0, 1'b0);
+                raster.write_register(ADDR_STAGE, 64'(words[0]));
+                raster.write_register(ADDR_STAGE + 1, 64'(words[1]));
             end
-            raster.stages(words);
             quads.delete();
             for (int q = 0; q < quad_counts[phase]; q++) quads.push_back(stimulus::random_quad());
             warm_rate(quads, stage_counts[phase], rate);
             $display("rate at S = %0d: %.3f pixel stages per cycle", stage_counts[phase], rate);
+            if (rate < 0.99 * PEAK_RATE) begin
+                fail($sformatf("rate at S = %0d is %.3f, below the peak of %.1f",
+                               stage_counts[phase], rate, PEAK_RATE));
+            end
             if (rate < lowest) lowest = rate;
         end
         $display("FIGURE pixel_stages_per_cycle %.3f", lowest);
@@ -485,6 +574,10 @@ module sloe_pxp_tb;
         bit [95:0]  pixels [4];
         bit [23:0]  keep_base;
         int         coordinates [8];
+        int         edges_u [8];
+        int         edges_v [8];
+        int         width;
+        int         height;
         int         u;
         int         v;
 
@@ -537,6 +630,26 @@ module sloe_pxp_tb;
                                                 coordinates[$urandom_range(7, 0)],
                                                 u * 16, v * 16, $urandom);
                     if (q == 2) pixels[p][31:0] = $urandom;
+                end
+                raster.quad({pixels[3], pixels[2], pixels[1], pixels[0]});
+            end
+        end
+
+        // Footprints on the last column and row, before the first, and far out
+        foreach (targets[k]) begin
+            width  = texture_width(targets[k]);
+            height = texture_height(targets[k]);
+            edges_u = '{width - 1, width - 1, -1, -1, 0, width, -(width + 1), -2048};
+            edges_v = '{height - 1, height - 1, -1, -1, 0, height, -(height + 1), -2048};
+            raster.texture(1, targets[k]);
+            raster.write_register(ADDR_STAGE, 64'(stimulus::texel_stage(1'b1, 1, 1'b1, 0, 1'b0)));
+            for (int q = 0; q < 4; q++) begin
+                for (int p = 0; p < 4; p++) begin
+                    u = q == 0 ? width - 1 : edges_u[$urandom_range(7, 0)];
+                    v = q == 1 ? height - 1 : edges_v[$urandom_range(7, 0)];
+                    pixels[p] = stimulus::pixel($urandom, $urandom,
+                                                u * 16 + $urandom_range(15, 1), v * 16 + $urandom_range(15, 1),
+                                                $urandom);
                 end
                 raster.quad({pixels[3], pixels[2], pixels[1], pixels[0]});
             end
@@ -690,40 +803,56 @@ module sloe_pxp_tb;
     endtask
 
     task automatic test_core_reset();
-        int completed;
-        int waited;
+        int  completed;
+        int  waited;
+        real phase;
 
         pix_mode          = READY_RANDOM;
         pix_ready_percent = 80;
         fill_gap_percent  = 30;
 
-        for (int round = 0; round < 2; round++) begin
+        // Round 0 resets before the first beat, 1 in mid-line, 2 before the
+        // last beat, 3 in mid-line off the clk grid
+        for (int round = 0; round < 4; round++) begin
             cold_traffic(20, 3);
-
-            // Into the middle of a line
             wait_cycles(100);
             waited = 0;
-            while (!(fill_line_active && fill_beats_taken >= 4 && fill_beats_taken <= 24) && waited < 20000) begin
+            if (round == 0) begin
+                while (fill_line_active && waited < 20000) begin
+                    @(posedge mclk);
+                    waited++;
+                end
+                fill_hold = 1'b1;
+            end
+            while (waited < 20000 && !(fill_line_active
+                       && (round == 0 ? 1'b1 : round == 2 ? fill_beats_taken >= 30
+                                                          : fill_beats_taken >= 4 && fill_beats_taken <= 24))) begin
                 @(posedge mclk);
                 waited++;
             end
+
+            // Beats held back. In round 2 the beat on offer is still taken.
+            if (round == 2) fill_hold = 1'b1;
+            if (round != 1 && round != 3) repeat (20) @(posedge mclk);
             if (!fill_line_active) fail("no fill in flight to reset into");
             completed = fill_lines_completed;
-            core_reset_assert();
-            $display("core reset at cycle %0d, beat %0d of line %06h", cycle, fill_beats_taken, fill_last_line);
+            phase     = round == 3 ? random_phase() : 0.25;
+            core_reset_assert(phase);
+            $display("core reset at cycle %0d, phase %.3f, beat %0d of line %06h",
+                     cycle, phase, fill_beats_taken, fill_last_line);
+            fork
+                begin
+                    repeat (60) @(posedge mclk);
+                    fill_hold = 1'b0;
+                end
+            join_none
 
             // A quad waits at the link, under the reset configuration
             raster.random_quads(1);
             for (int a = 0; a < 8'h2A; a++) raster.read_register(8'(a));
             wait_cycles(12);
-            core_reset_release();
-            waited = 0;
-            while (!rast_ready && waited < 100) begin
-                @(negedge clk);
-                waited++;
-                if (rast_ready && !rast_valid) fail("first packet not presented when rast_ready rose");
-            end
-            if (!rast_ready) fail("rast_ready did not rise after the core reset");
+            core_reset_release(round == 3 ? random_phase() : 0.25);
+            check_core_release();
 
             // The line in flight is taken to its last beat
             waited = 0;
@@ -732,6 +861,11 @@ module sloe_pxp_tb;
                 waited++;
             end
             if (fill_lines_completed == completed) fail("line in flight at the core reset not taken to its end");
+
+            // The first line filled after the reset is the one at address 0,
+            // and these quads read it back
+            raster.write_register(ADDR_STAGE, 64'(stimulus::texel_stage(1'b1, 0, 1'b0, 0, 1'b0)));
+            raster.random_quads(4);
             wait_drained(200000);
         end
         cold_traffic(12, 2);
@@ -748,6 +882,7 @@ module sloe_pxp_tb;
         int        waited;
         int        requested;
         int        column;
+        real       mclk_nominal;
         bit [23:0] abandoned;
 
         pix_mode         = READY_HIGH;
@@ -768,7 +903,10 @@ module sloe_pxp_tb;
             column = 8 * (5 + 4 * round);
             raster.quad(stimulus::box_quad((column + 1) * 16, (column + 6) * 16, 73 * 16, 78 * 16));
 
-            // Round 0 resets in mid-line, round 1 with the request waiting
+            // Round 0 resets in mid-line, round 1 with the request waiting.
+            // Round 1 runs mclk at 12.5 MHz through the release, so the request
+            // crosses from clk before the mclk side leaves reset and the
+            // release edges meet their bounds.
             fill_ready_delay_max = round == 0 ? 0 : 1000000;
             waited = 0;
             while (waited < 20000 && !(round == 0
@@ -790,20 +928,13 @@ module sloe_pxp_tb;
                                model.expected_value.size()));
             end
             requested = fill_lines_requested;
+            mclk_nominal = mclk_period;
+            if (round == 1) mclk_period = 80.0;
             memory_reset_release();
 
             // The abandoned line is asked for again, and taken at once
-            waited = 0;
-            while (!fill_req_valid && waited < 2000) begin
-                @(negedge mclk);
-                waited++;
-            end
-            if (!fill_req_valid) fail("no request after the memory reset");
-            else if (!fill_req_ready) fail("fill port not ready in the first request cycle");
-            else if (fill_req_addr != abandoned) begin
-                fail($sformatf("first request %06h after the memory reset, expected %06h",
-                               fill_req_addr, abandoned));
-            end
+            check_memory_release(1'b1, abandoned);
+            mclk_period = mclk_nominal;
             wait_drained(100000);
             if (fill_lines_requested == requested) fail("miss quad completed without a new fill");
         end
@@ -822,13 +953,19 @@ module sloe_pxp_tb;
             memory_reset_assert();
         join
         $display("both resets at cycle %0d", cycle);
-        wait_cycles(20);
-        fork
-            core_reset_release();
-            memory_reset_release();
-        join
         cold_traffic(10, 2);
         raster.read_register(ADDR_STATUS);
+        wait_cycles(20);
+        fork
+            begin
+                core_reset_release();
+                check_core_release();
+            end
+            begin
+                memory_reset_release();
+                check_memory_release(1'b0, '0);
+            end
+        join
         wait_drained(200000);
     endtask
 
@@ -1008,7 +1145,6 @@ module sloe_pxp_tb;
         void'($urandom(seed));
         $timeformat(-9, 1, " ns", 0);
         drive_delay  = clk_period / 8.0;
-        action_delay = clk_period / 4.0;
 
         model                = new();
         raster               = new();
@@ -1027,6 +1163,7 @@ module sloe_pxp_tb;
         fill_ready_delay_max = 4;
         fill_gap_percent     = 20;
         fill_latency_max     = 6;
+        fill_hold            = 1'b0;
 
         clk        = 1'b0;
         mclk       = 1'b0;
