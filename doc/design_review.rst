@@ -139,10 +139,15 @@ model that covers it.
        engine or the channel's ``clk`` half between edges, while the other
        side, on the same clock and out of reset, was sampling them.
      - Serious
-     - The flops that drive signals between the engine and the channel are
-       cleared synchronously by both resets, and these signals change only on a
-       ``clk`` edge.
-     - ``core_reset``, ``mem_reset``, ``model/fill_link.m``
+     - Open. The flops on both sides of the boundary are cleared
+       synchronously, but the clears come straight from the reset
+       synchronizers, whose outputs assert asynchronously. The channel's
+       request accept and drop logic still see ``rst_n`` through logic (27 data
+       pins) and the fill engine sees ``mrst_n`` (21 data pins). The fix is a
+       second synchronizer that also retimes the assertion, for each reset at
+       the boundary.
+     - ``scripts/check_reset_boundary.tcl`` (fails, listed as open),
+       ``core_reset`` (a reset off the clock edges), ``mem_reset``
    * - R4
      - The timing sign-off of A does not cover the paths that the B changes
        activate. With the rounding input tied low its carry path is untimed, and

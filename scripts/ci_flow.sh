@@ -235,6 +235,20 @@ run_spare_check SLOE_SPARE_MAP="$logs/spare_map.pgm" >"$logs/check_spares.log" 2
     || fail "check_spares, see $logs/check_spares.log"
 grep -E "^(PASS|FAIL)" "$logs/check_spares.log"
 
+# The fill boundary's resets. A failure listed in signoff/pending is reported
+# as open and does not stop the landing, as sign-off treats its own rows.
+echo "== check_reset_boundary"
+if env SLOE_DB="$placed" SLOE_VARS="$settings" timeout 1200 openroad -no_init -exit \
+        scripts/check_reset_boundary.tcl >"$logs/check_reset_boundary.log" 2>&1; then
+    grep -E "^(PASS|FAIL)" "$logs/check_reset_boundary.log"
+elif grep -qE "^FAIL " "$logs/check_reset_boundary.log" && grep -q "^reset_boundary " signoff/pending; then
+    grep -E "^(PASS|FAIL)" "$logs/check_reset_boundary.log"
+    echo "OPEN reset_boundary, listed in signoff/pending"
+else
+    tail -5 "$logs/check_reset_boundary.log"
+    fail "check_reset_boundary, see $logs/check_reset_boundary.log"
+fi
+
 # ==============================================================================
 # Every check fails on its bad input
 # ==============================================================================
