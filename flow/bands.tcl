@@ -7,7 +7,6 @@ namespace eval sloe {
     variable north_gap       40.0
     variable halo            20.0
     variable lane_channel    40.0
-    variable file_channel    60.0
     variable lane_edge_share 0.1
     variable texel_master    RM_IHPSG13_1P_256x32_c2_bm_bist
     variable file_master     RM_IHPSG13_2P_256x32_c2_bm_bist
@@ -100,7 +99,6 @@ proc sloe::bands {} {
 # instance path contains, and the lower-left corner of its slot in microns.
 proc sloe::macro_slots {} {
     variable lane_channel
-    variable file_channel
     variable lane_edge_share
     variable texel_master
     variable file_master
@@ -117,21 +115,21 @@ proc sloe::macro_slots {} {
     set file_width  [lindex [master_size $file_master] 0]
     set slots {}
 
-    # Coordinate row, centred
-    set row_width [expr {2 * $file_width + $file_channel}]
-    set left [expr {$x0 + [snap [expr {($width - $row_width) / 2}] $site_width]}]
-    set y [lindex [dict get $bands coordinate] 0]
-    foreach lane {0 1} {
-        set x [expr {$left + $lane * ($file_width + $file_channel)}]
-        lappend slots [list u_coord_l$lane $x $y R0]
-    }
-
-    # Texel rows, lane 0 west and lane 1 east. A tenth of the width that the
-    # lanes leave goes to each edge, the rest to the centre channel.
+    # Lanes, lane 0 west and lane 1 east. A tenth of the width that the lanes
+    # leave goes to each edge, the rest to the centre channel.
     set lane_width [expr {2 * $texel_width + $lane_channel}]
     set lane_edge [snap [expr {$lane_edge_share * ($width - 2 * $lane_width)}] $site_width]
     set lane_left [list [expr {$x0 + $lane_edge}] \
         [expr {$x0 + [snap [expr {$width - $lane_edge - $lane_width}] $site_width]}]]
+
+    # Coordinate row, each macro under the outer bank of its lane. The centre
+    # channel then opens onto the south band over its whole width, because a
+    # centred row left it a 60 um mouth and global routing overflowed there.
+    set y [lindex [dict get $bands coordinate] 0]
+    lappend slots [list u_coord_l0 [lindex $lane_left 0] $y R0]
+    lappend slots [list u_coord_l1 [expr {[lindex $lane_left 1] + $lane_width - $file_width}] $y R0]
+
+    # Texel rows
     foreach {band orientation banks} {lower_texel MX {2 3} upper_texel R0 {0 1}} {
         set y [lindex [dict get $bands $band] 0]
         foreach lane {0 1} {
@@ -142,13 +140,14 @@ proc sloe::macro_slots {} {
         }
     }
 
-    # Color rows, copy B facing north and copy A facing south
-    set row_width [expr {3 * $file_width + 2 * $file_channel}]
-    set left [expr {$x0 + [snap [expr {($width - $row_width) / 2}] $site_width]}]
+    # Color rows, copy B facing north and copy A facing south. The two
+    # channels and both ends share the free width equally, so that the
+    # transport from strip 2 crosses row B in four equal channels.
+    set file_gap [snap [expr {($width - 3 * $file_width) / 4}] $site_width]
     foreach {band orientation copy} {color_b MX b color_a R0 a} {
         set y [lindex [dict get $bands $band] 0]
         foreach index {0 1 2} {
-            set x [expr {$left + $index * ($file_width + $file_channel)}]
+            set x [expr {$x0 + $file_gap + $index * ($file_width + $file_gap)}]
             lappend slots [list u_color_$copy$index $x $y $orientation]
         }
     }

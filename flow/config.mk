@@ -103,5 +103,17 @@ export HOLD_SLACK_MARGIN      = 0.05
 # Routing
 # ==============================================================================
 
-export MIN_ROUTING_LAYER = Metal2
-export MAX_ROUTING_LAYER = Metal5
+export MIN_ROUTING_LAYER    = Metal2
+export MAX_ROUTING_LAYER    = Metal5
+export PRE_GLOBAL_ROUTE_TCL = $(SLOE_ROOT)/flow/route_prepare.tcl
+
+# Hold is repaired after the tree only. On global-route parasitics the hold
+# repair fixed about 1 ns of TNS a minute at this size and did not converge.
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# Each antenna round after detailed routing routes again from the start, so
+# global routing repairs first and two rounds are left for the rest.
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
+
+# The kit's decap cells break M1.b, so the rows are filled with plain fill.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -54,7 +54,7 @@ $(eval $(call flow_stamp,synth,Design and kit,$(FLOW_RESULTS)/1_2_yosys.v,$(FLOW
 $(eval $(call flow_stamp,floorplan,Floorplan,$(FLOW_RESULTS)/1_synth.odb,$(FLOW_RESULTS)/1_synth.sdc $(FLOW_FLOORPLAN_FILES)))
 $(eval $(call flow_stamp,place,Placement,$(FLOW_RESULTS)/2_floorplan.odb,$(FLOW_RESULTS)/2_floorplan.sdc $(addprefix $(SLOE_ROOT)/flow/,scan_stitch.tcl netlist.tcl bands.tcl resize.tcl place_repair.tcl supplies.tcl)))
 $(eval $(call flow_stamp,cts,Clock tree,$(FLOW_RESULTS)/3_place.odb,$(FLOW_RESULTS)/3_place.sdc $(FLOW_SDC) $(addprefix $(SLOE_ROOT)/flow/,cts.tcl supplies.tcl)))
-$(eval $(call flow_stamp,grt,Routing,$(FLOW_RESULTS)/4_cts.odb,))
+$(eval $(call flow_stamp,grt,Routing,$(FLOW_RESULTS)/4_cts.odb,$(SLOE_ROOT)/flow/route_prepare.tcl $(SLOE_ROOT)/flow/supplies.tcl))
 $(eval $(call flow_stamp,route,Routing,$(FLOW_RESULTS)/5_1_grt.odb,))
 $(eval $(call flow_stamp,final,Routing,$(FLOW_RESULTS)/5_route.odb,))
 
@@ -95,7 +95,7 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/route.sum
 	$(FLOW_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_STAMPS)/final.sum
-	$(FLOW_ORFS) do-finish
+	$(FLOW_ORFS) do-finish do-gds
 
 # ==============================================================================
 # Settings, reports and pictures
@@ -111,12 +111,12 @@ flow-timing-report: $(FLOW_RESULTS)/3_place.odb flow-settings
 	    SLOE_REPORT=$(FLOW_REPORTS)/placed_timing_$(FLOW_VARIANT).txt \
 	    openroad -no_init -exit $(SLOE_ROOT)/flow/timing_report.tcl >$(FLOW_REPORTS)/placed_timing_$(FLOW_VARIANT).log
 
-# Placement density picture, converted to PNG where ImageMagick is at hand
+# Cell density picture of the placed design
 flow-picture: $(FLOW_RESULTS)/3_place.odb
 	@mkdir -p $(FLOW_REPORTS)
 	SLOE_PICTURE_DB=$< SLOE_PICTURE_PPM=$(FLOW_REPORTS)/placed_$(FLOW_VARIANT).ppm \
 	    openroad -no_init -exit $(SLOE_ROOT)/flow/picture.tcl >/dev/null
-	-convert $(FLOW_REPORTS)/placed_$(FLOW_VARIANT).ppm $(FLOW_REPORTS)/placed_$(FLOW_VARIANT).png
+	python3 $(SLOE_ROOT)/scripts/ppm_to_png.py $(FLOW_REPORTS)/placed_$(FLOW_VARIANT).ppm $(FLOW_REPORTS)/placed_$(FLOW_VARIANT).png
 
 # The flow's settings as ORFS sees them, for the floorplan check
 .PHONY: flow-settings flow-clean

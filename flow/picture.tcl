@@ -25,7 +25,7 @@ proc pixel_range {low high step count} {
 array set density {}
 array set colour {}
 foreach inst [$block getInsts] {
-    if {![$inst isPlaced]} {
+    if {![$inst isPlaced] || [[$inst getMaster] getType] eq "CORE_SPACER"} {
         continue
     }
     set box [$inst getBBox]

@@ -40,16 +40,15 @@ module fill_engine (
     output                  pop
 );
 
-    // Every flop here is cleared synchronously, so the channel sees the
+    // Control flops are cleared synchronously, so the channel sees the
     // request and the pop change only on clock edges.
 
-    localparam logic [2:0] IDLE    = 3'd0;
-    localparam logic [2:0] REQUEST = 3'd1;
-    localparam logic [2:0] RECEIVE = 3'd2;
-    localparam logic [2:0] COMMIT  = 3'd3;
-    localparam logic [2:0] ABANDON = 3'd4;
+    localparam logic [1:0] IDLE    = 2'd0;
+    localparam logic [1:0] REQUEST = 2'd1;
+    localparam logic [1:0] RECEIVE = 2'd2;
+    localparam logic [1:0] ABANDON = 2'd3;
 
-    logic [2:0]  state;
+    logic [1:0]  state;
     logic [3:0]  set;
     logic [4:0]  beat;
     logic [3:0]  held;
@@ -63,6 +62,7 @@ module fill_engine (
     logic [1:0]  column;
     logic        take_even;
     logic        take_odd;
+    logic        last_write;
 
     assign mem_lost = !mem_rst_n_clk;
     assign odd_row  = beat[2];
@@ -78,12 +78,15 @@ module fill_engine (
     assign take_odd  = odd_row && held[column] && !pending;
     assign pop       = state == RECEIVE && avail != 4'd0 && (take_even || take_odd);
 
+    // The tag turns valid as the last write cycle leaves P4, since a lookup
+    // one pick behind it reads the banks after that write.
     assign write_issue = state == RECEIVE && pending && bubble_p4;
     assign write_addr  = {set, pending_word};
+    assign last_write  = write_issue && writes == 5'd15;
     assign idle        = state == IDLE;
-    assign tag_finish  = state == COMMIT;
+    assign tag_finish  = last_write;
     assign tag_set     = set;
-    assign wake        = state == COMMIT || (state == ABANDON && req_ready);
+    assign wake        = last_write || (state == ABANDON && req_ready);
 
     always_ff @(posedge clk) begin
         if (!core_rst_n) begin
@@ -96,7 +99,7 @@ module fill_engine (
             pending   <= 1'b0;
             writes    <= '0;
         end else begin
-            unique case (state)
+            case (state)
                 IDLE: begin
                     if (start_valid) begin
                         state     <= REQUEST;
@@ -116,7 +119,10 @@ module fill_engine (
                     end
                 end
                 RECEIVE: begin
-                    if (mem_lost) begin
+                    if (last_write) begin
+                        state   <= IDLE;
+                        pending <= 1'b0;
+                    end else if (mem_lost) begin
                         state   <= ABANDON;
                         pending <= 1'b0;
                     end else begin
@@ -131,14 +137,8 @@ module fill_engine (
                         end
                         if (write_issue) begin
                             writes <= writes + 5'd1;
-                            if (writes == 5'd15) begin
-                                state <= COMMIT;
-                            end
                         end
                     end
-                end
-                COMMIT: begin
-                    state <= IDLE;
                 end
                 ABANDON: begin
                     if (req_ready) begin

@@ -31,17 +31,46 @@ module texel_filter (
     // Footprint delay to F2
     // ========================================================================
 
-    logic       p5_clk;
-    logic       p6_clk;
-    logic       p7_clk;
-    logic       p8_clk;
-    logic       p9_clk;
+    logic p5_clk;
+    logic p6_clk;
+    logic p7_clk;
+    logic p8_clk;
+    logic p9_clk;
 
-    clock_gate u_p5_gate (.clk(clk), .enable(load_p5), .test_enable(scan_en), .gated_clk(p5_clk));
-    clock_gate u_p6_gate (.clk(clk), .enable(load_p6), .test_enable(scan_en), .gated_clk(p6_clk));
-    clock_gate u_p7_gate (.clk(clk), .enable(load_p7), .test_enable(scan_en), .gated_clk(p7_clk));
-    clock_gate u_p8_gate (.clk(clk), .enable(load_p8), .test_enable(scan_en), .gated_clk(p8_clk));
-    clock_gate u_p9_gate (.clk(clk), .enable(load_p9), .test_enable(scan_en), .gated_clk(p9_clk));
+    clock_gate u_p5_gate (
+        .clk         (clk),
+        .enable      (load_p5),
+        .test_enable (scan_en),
+        .gated_clk   (p5_clk)
+    );
+
+    clock_gate u_p6_gate (
+        .clk         (clk),
+        .enable      (load_p6),
+        .test_enable (scan_en),
+        .gated_clk   (p6_clk)
+    );
+
+    clock_gate u_p7_gate (
+        .clk         (clk),
+        .enable      (load_p7),
+        .test_enable (scan_en),
+        .gated_clk   (p7_clk)
+    );
+
+    clock_gate u_p8_gate (
+        .clk         (clk),
+        .enable      (load_p8),
+        .test_enable (scan_en),
+        .gated_clk   (p8_clk)
+    );
+
+    clock_gate u_p9_gate (
+        .clk         (clk),
+        .enable      (load_p9),
+        .test_enable (scan_en),
+        .gated_clk   (p9_clk)
+    );
 
     logic [18:0] p5_shape;
     logic [18:0] p6_shape;

@@ -21,7 +21,8 @@ module texel_tags (
     input  [3:0]        start_set,
     input  [23:0]       start_line,
     input               finish_valid,
-    input  [3:0]        finish_set
+    input  [3:0]        finish_set,
+    output [15:0]       valid_sets
 );
 
     logic [23:0] tag_line  [16];
@@ -30,6 +31,7 @@ module texel_tags (
     logic        tag_enable;
 
     assign tag_enable = invalidate_all || start_valid || finish_valid;
+    assign valid_sets = tag_valid;
 
     clock_gate u_tag_gate (
         .clk         (clk),

@@ -114,7 +114,7 @@ texture-synth:
 		read_slang $(TEXTURE_RTL) --top texture_unit; \
 		hierarchy -top texture_unit; \
 		chformal -remove; \
-		synth -top texture_unit -flatten; \
+		synth -booth -top texture_unit -flatten; \
 		dfflibmap -liberty $(TEXTURE_LIBERTY); \
 		abc -liberty $(TEXTURE_LIBERTY); \
 		opt_clean; \

@@ -305,6 +305,7 @@ module texture_unit (
     // ========================================================================
 
     logic [7:0]   hit;
+    logic [15:0]  valid_sets;
     logic         fill_start;
     logic [23:0]  fill_line;
     logic [3:0]   fill_set;
@@ -333,7 +334,8 @@ module texture_unit (
         .start_set         (fill_set),
         .start_line        (fill_line),
         .finish_valid      (tag_finish),
-        .finish_set        (tag_set)
+        .finish_set        (tag_set),
+        .valid_sets        (valid_sets)
     );
 
     texel_cache u_cache (
@@ -515,6 +517,7 @@ module texture_unit (
     // ========================================================================
 
     logic        p5_keep;
+    logic [1:0]  p5_lanes;
     logic [1:0]  p6_lanes;
     logic [3:0]  p6_slot;
     logic        p6_pair;
@@ -531,14 +534,18 @@ module texture_unit (
     logic [3:0]  p8_stage;
     logic        p8_keep;
 
+    // The footprint moves to P6 for every lane looked up, hit or not, so the
+    // clock gate of that stage does not wait for the compare.
     always_ff @(posedge clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
+            p5_lanes  <= '0;
             p6_lanes  <= '0;
             p7_lanes  <= '0;
             p8_lanes  <= '0;
             tex_valid <= 1'b0;
             tex_lanes <= '0;
         end else begin
+            p5_lanes  <= p4_valid ? p4_lanes : 2'b00;
             p6_lanes  <= lk_done;
             p7_lanes  <= p6_lanes;
             p8_lanes  <= p7_lanes;
@@ -581,7 +588,7 @@ module texture_unit (
         .clk        (clk),
         .scan_en    (scan_en),
         .load_p5    (p4_valid && p4_lanes[0]),
-        .load_p6    (lk_done[0]),
+        .load_p6    (p5_lanes[0]),
         .load_p7    (p6_lanes[0]),
         .load_p8    (p7_lanes[0]),
         .load_p9    (p8_lanes[0]),
@@ -598,7 +605,7 @@ module texture_unit (
         .clk        (clk),
         .scan_en    (scan_en),
         .load_p5    (p4_valid && p4_lanes[1]),
-        .load_p6    (lk_done[1]),
+        .load_p6    (p5_lanes[1]),
         .load_p7    (p6_lanes[1]),
         .load_p8    (p7_lanes[1]),
         .load_p9    (p8_lanes[1]),
@@ -633,6 +640,8 @@ module texture_unit (
             end
             assert ((lk_done & ~read_lanes) == 2'b00)
                 else $error("lanes %b done with no bank read", lk_done);
+            assert (fill_idle || !valid_sets[tag_set])
+                else $error("set %0d valid while its fill runs", tag_set);
             assert (tex_lanes == done_history[3] && tex_valid == (done_history[3] != 2'b00))
                 else $error("texel did not follow its fetch by four cycles");
         end

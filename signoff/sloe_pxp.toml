@@ -6,10 +6,14 @@ include = "signoff/sloe_pxp.limits.toml"
 design  = "design.json"
 patience = 3
 
+# The flow variant whose databases are judged (-D variant=NAME)
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/sloe_pxp/base/1_2_yosys.v"
-odb   = "build/flow/results/ihp-sg13g2/sloe_pxp/base/6_final.odb"
-gds   = "build/flow/results/ihp-sg13g2/sloe_pxp/base/6_final.gds"
+synth = "build/flow/results/ihp-sg13g2/sloe_pxp/$variant/1_2_yosys.v"
+odb   = "build/flow/results/ihp-sg13g2/sloe_pxp/$variant/6_final.odb"
+gds   = "build/flow/results/ihp-sg13g2/sloe_pxp/$variant/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
