@@ -8,8 +8,8 @@ plan. They worked concrete cases through its data flow, limits, errors, resets
 and floorplan, recomputed its budgets, and reported only faults that they could
 show with a failing case (O for ordinary operation, E for limits and errors, B
 for budgets). A second reading of the plan added five cases (R), each of which
-was taken through the design as built. The fixes are part of the sloe-pxp
-specification.
+was taken through the design as built. F marks a fault of the plan that the
+layout found later. The fixes are part of the sloe-pxp specification.
 
 The following table gives each finding with its failing case, its severity,
 the fix or the reason for none, and the testbench run, flow check or protocol
@@ -165,3 +165,13 @@ model that covers it.
      - The initial-value rule is decided from the stage words alone. Stage n
        reads ``INIT[r]`` unless a stage before n has DEST = r.
      - ``order`` (half-quad replay with ``INIT``)
+   * - F1
+     - Found at global routing: with the coordinate row centred, the centre
+       channel met the south band through a 60 um mouth, and nets between the
+       south band and the filter band crossed macros instead. 8,365 overflow
+       remained after five iterations.
+     - Serious
+     - Each coordinate macro moved under the outer banks of its lane, and the
+       colour rows' channels widened to the width of their ends. No overflow
+       after 16 iterations.
+     - Run 008 (global route)

@@ -433,13 +433,13 @@ following table gives the bands of the reference core of 2,490 x 1,560 um.
 Band              y (um)            Contents
 ================  ================  =======================================================================================
 South band        0 to 360          Port registers, input unit, output unit, scheduler, configuration, fill channel
-Coordinate row    360 to 497        Two coordinate macros, R0, centred with a 60 um channel, texture address units at both ends
+Coordinate row    360 to 497        Two coordinate macros, R0, each under the outer banks of its lane, address units beside them
 Strip 1           497 to 577        Bank address registers, spare cells, jogs
 Lower texel row   577 to 696        Banks 2 and 3 of each lane, MX, lane 0 west and lane 1 east
 Filter band       696 to 846        Filters, bank capture flops, tags and fill write path in the centre channel
 Upper texel row   846 to 965        Banks 0 and 1 of each lane, R0
 Strip 2           965 to 1,045      Transport registers into and out of the combiner band, spare cells, jogs
-Colour row B      1,045 to 1,182    Colour file copy B, three macros, MX, 60 um channels
+Colour row B      1,045 to 1,182    Colour file copy B, three macros, MX, channels as wide as the ends
 Combiner band     1,182 to 1,383    Both combiners, colour capture flops, write-back
 Colour row A      1,383 to 1,520    Colour file copy A, three macros, R0
 ================  ================  =======================================================================================
@@ -456,8 +456,12 @@ A row in R0 faces south and a row in MX faces north, and each macro row faces
 the logic band that it serves. Macros block Metal1 to Metal4 and Metal5 runs
 horizontally, so signals cross a macro row only through its channels. Each
 lane's four banks form two rows of two macros with a 40 um channel, and the
-centre channel between the lanes is about 600 um wide. The colour rows are
-2,229 um wide and leave about 130 um at each end. Halos are at least 20 um.
+centre channel between the lanes is about 600 um wide. Each coordinate macro
+lies under the outer banks of its lane, so the centre channel opens onto the
+south band over its whole width. A centred coordinate row left that channel a
+mouth of 60 um, and global routing did not converge (run 008). The colour rows
+share their free width equally between both ends and both channels, about
+166 um each on the present core. Halos are at least 20 um.
 
 No two macro rows touch. Where two rows face away from each other, an 80 um
 strip of placeable rows lies between them. Wires jog there to the next row's
