@@ -6,3 +6,6 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 005-resized-core,3_place,-0.714,-3.929,-0.668,,,1387370,core 2715.84 x 1697.22; 220 spare clusters
 006-final-placement,3_place,-1.046,-1.275,-0.646,,,1476862,core 2774.40 x 1735.02; 230 spare clusters; hold with ideal clocks
 007-ci-clean-clone,3_place,-0.512,-1.515,-0.645,,,1483805,clean clone of 7c61b74; CI passed in 28 min
+008-channel-mouths,5_1_grt,-0.561,-2.994,0.034,0,,1691984,coordinate macros under outer banks; colour rows with even gaps; tree rules dropped; timing at the clock tree
+009-rebuffer-chains,3_place,-1.033,-9.113,-0.649,,,,clean clone of e0ba850; 93 chained rebuffer cells; -0.251 ns once removed
+010-first-route,5_2_route,-1.351,-92.28,-0.780,0,19033,1716750,detailed route stopped in pass 3; timing from global route without repair; Metal2 shorts
