@@ -45,8 +45,11 @@ Run 006 core, derating 0.65, 0.5, 0.15      20,849          3,194
 Run 006 core, derating 0.4, 0.35, 0.1       8,365           443
 ==========================================  ==============  ==============
 
-On the new floorplan the global route stage reached no overflow after 16
-extra iterations::
+The old floorplan did not converge with more iterations either. On the run
+006 core with the lighter derating, 40 extra iterations left 4,252, and the
+stage on run 005's database was stopped after 18 of its 30 extra iterations
+and 79 minutes. On the new floorplan the global route stage reached no
+overflow after 16 extra iterations::
 
     Metal2          627602        268891           42.84%             0 /  0 /  0
     Total          3486125       1197317           34.35%             0 /  0 /  0
