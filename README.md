@@ -10,9 +10,10 @@ one level named `sloe_pxp`, with 16 SRAM macros of the kit.
 
 ![Placed design](runs/placed.png)
 
-The picture shows the placed design of run 006: the macro bands from
-south to north (coordinate row, two texel rows, two colour rows) and every pin
-on the south edge.
+The picture shows the placed design of run 011: the macro bands from south
+to north (coordinate macros under the outer texel banks, two texel rows, two
+colour rows), the spare-cell clusters in red along the band edges, and every
+pin on the south edge.
 
 ## Targets and results
 
@@ -21,32 +22,37 @@ and described in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock `clk` | 135 MHz, slow corner, 0.22 ns setup uncertainty, 5 % OCV | placed WNS -0.512 ns, TNS -1.515 ns (placement target -0.37 ns) | 007 |
-| Memory clock `mclk` | 100 MHz, 0.3 ns setup uncertainty | placed WNS +2.061 ns | 007 |
-| Hold, slow and fast corners | no negative slack, 50 ps uncertainty | not judged: no clock tree in a landed run | |
+| Core clock `clk` | 135 MHz, slow corner, 0.22 ns setup uncertainty, 5 % OCV | placed WNS -0.201 ns, TNS -1.257 ns (placement target -0.37 ns); after the tree -0.561 ns, at global route -1.351 ns before repair | 011, 008, 010 |
+| Memory clock `mclk` | 100 MHz, 0.3 ns setup uncertainty | placed WNS +1.726 ns | 011 |
+| Hold, slow and fast corners | no negative slack, 50 ps uncertainty | +0.034 ns after the tree; -0.780 ns at global route (1,252 endpoints) | 008, 010 |
 | Port budgets | 3.0 ns rasterizer, 3.3 ns blender, 5.0 ns fill | in the SDC; `signoff --early` sdc 21 of 21 | 007 |
-| Throughput | at least 1.9 pixel stages per cycle | 2.000 at S = 1, 2 and 8 | 007 (bench) |
+| Throughput | at least 1.9 pixel stages per cycle | 2.000 at S = 1, 2 and 8 | 011 (bench) |
 | Outline | 1.6 to 1 at 52 % starting utilization with spares | 1.599 to 1, 52.1 % | 007 |
 | Pins | every interface on the south edge in the written order | 393 of 393 in order | 007 |
 | Layers | signals Metal1 to Metal5, grid on Metal5, TopMetal1, TopMetal2 | signals Metal2 to Metal5, grid as specified | 007 |
+| Routing | no overflow, no DRC | global route: 0 overflow, 0 antenna; detailed route stopped with 19,033 violations | 010 |
 | Static IR drop | within 3 % per rail | not run | |
-| Spare cells | at least 3 % of cell area, 150 um from every core point | 3.29 %, 130.0 um for every type | 007 |
-| Scan | full scan, clock gating, 8 chains | 8 chains, 11,668 flip-flops, chain 7 on `mclk` | 007 |
+| Spare cells | at least 3 % of cell area, 150 um from every core point | 3.30 %, 130.0 um for every type, 460 spare flops on `clk` and a chain | 009 |
+| Scan | full scan, clock gating, 8 chains | 8 chains, chain 7 on `mclk`, no chain ends on a synchronizer | 007 |
 | Size | planned 32,000 instances | 67,391 cells at first synthesis (ABC buffers aside) | 002 |
 | Sign-off | SIGNOFF PASS at every level | not run on a routed design | |
 
 ## Status
 
-The design is **not signed off**. The figures above come from commit 7c61b74
-(runs 006 and 007). Closed: the specification, interface and review table,
-the protocol models (`make model`), the RTL at full size with two lanes and
-all sixteen macros, the testbench with its reference model (every run passes,
-coverage 99 %, mutants within the bars), the constraints for both modes, the
-floorplan, pins, power grid, spare cells and scan chains, and placement with
-its checks in CI. Open: placed timing misses the -0.37 ns target by 0.14 ns in
-the lane-1 texture address unit; the clock tree, routing, GDS and the full
-sign-off run have not landed; the B-stepping paths are not timed yet. Each
-open item stands in `signoff/pending`.
+The design is **not signed off**. The placed figures come from commit 5064f35
+(run 011), the routing figures from runs 008 and 010. Closed: the
+specification, interface and review table, the protocol models
+(`make model`), the RTL at full size with two lanes and all sixteen macros,
+the testbench with its reference model (every run passes, coverage 99 %, one
+mutant survivor that no port can show), the constraints for both modes, the
+floorplan, pins, power grid, spare cells and scan chains, and placement within
+its timing target, all checked in CI. Open, each in `signoff/pending`:
+
+- detailed routing does not converge yet (Metal2 shorts), so there is no GDS
+  and no full sign-off run, and hold after global routing is not repaired;
+- the fill boundary still sees each reset's asynchronous assertion through
+  logic (design review R3, `scripts/check_reset_boundary.tcl`);
+- the B-stepping paths are not timed (design review R4).
 
 ## Use
 
