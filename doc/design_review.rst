@@ -143,7 +143,7 @@ model that covers it.
        synchronously, but the clears come straight from the reset
        synchronizers, whose outputs assert asynchronously. The channel's
        request accept and drop logic still see ``rst_n`` through logic (27 data
-       pins) and the fill engine sees ``mrst_n`` (21 data pins). The fix is a
+       pins) and the fill engine sees ``mrst_n`` (20 data pins). The fix is a
        second synchronizer that also retimes the assertion, for each reset at
        the boundary.
      - ``scripts/check_reset_boundary.tcl`` (fails, listed as open),
