@@ -96,7 +96,9 @@ export POST_DETAIL_PLACE_TCL  = $(SLOE_ROOT)/flow/place_repair.tcl
 # ==============================================================================
 
 export CTS_CLUSTER_SIZE       = 8
-export CTS_BUF_DISTANCE       = 100
+# The first routed tree had about 25 levels on the longest branch, most of
+# them repeaters every 100 um, and missed the insertion limit by 2 ns.
+export CTS_BUF_DISTANCE       = 200
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(SLOE_ROOT)/flow/cts.tcl
 export HOLD_SLACK_MARGIN      = 0.05
@@ -109,18 +111,16 @@ export MIN_ROUTING_LAYER    = Metal2
 export MAX_ROUTING_LAYER    = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(SLOE_ROOT)/flow/route_prepare.tcl
 
-# Hold is repaired after the tree only. On global-route parasitics the hold
-# repair fixed about 1 ns of TNS a minute at this size and did not converge.
+# The stock repair after global routing is replaced by grt_repair.tcl, which
+# repairs slew, capacitance and setup on the global routes and hold with a
+# small margin. The stock one also repaired hold from scratch there, which
+# fixed about 1 ns of TNS a minute at this size and did not converge.
 export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL   = $(SLOE_ROOT)/flow/grt_repair.tcl
+export SLOE_GRT_TNS_PERCENT    = 25
+export SLOE_GRT_HOLD_MARGIN    = 0.03
 
-# Setup and hold are repaired once more on extracted parasitics, ahead of the
-# filler cells.
-export PRE_FILLCELL_TCL       = $(SLOE_ROOT)/flow/route_repair.tcl
-export SLOE_ROUTE_HOLD_MARGIN = 0.05
-
-# Each antenna round after detailed routing routes again from the start, so
-# global routing repairs first and two rounds are left for the rest.
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
-
-# The kit's decap cells break M1.b, so the rows are filled with plain fill.
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+# No repair runs on the detailed routes. flow/route_repair.tcl repaired setup
+# and hold there, but the router's ECO pass on its changes did not converge
+# (355,208 violations after rewiring 6,939 nets, run 012).
+export PRE_FILLCELL_TCL =

@@ -32,7 +32,7 @@ step() {
 # ==============================================================================
 
 # The command empties its output folder, so it gets one of its own.
-step signoff signoff run signoff/sloe_pxp.toml -D variant="$variant" --out "build/signoff/full_$variant"
+step signoff signoff run signoff/sloe_pxp.toml -D variant="$variant" -j "${SIGNOFF_JOBS:-12}" --record --out "build/signoff/full_$variant"
 
 # ==============================================================================
 # Project checks
