@@ -21,16 +21,24 @@ proc report_grt_repair {title} {
 estimate_parasitics -global_routing
 report_grt_repair "global routes, before repair"
 
-global_route -start_incremental
 # Slew and capacitance first, then setup, then hold. The tree's repair has
-# met hold at 0.05 ns on placement parasitics, so little is left to do here.
+# met hold at 0.05 ns on placement parasitics. Each repair is legalized and
+# its nets routed again before the next, as in the stock stage, since the
+# estimator refuses an incremental route that spans a repair (EST-0104).
 repair_design -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_design.rpt
+estimate_parasitics -global_routing
+report_grt_repair "global routes, after slew and capacitance repair"
+
 repair_timing -setup -setup_margin 0.0 -repair_tns $::env(SLOE_GRT_TNS_PERCENT) \
     -skip_gate_cloning -match_cell_footprint -verbose
 repair_timing -hold -hold_margin $::env(SLOE_GRT_HOLD_MARGIN) -match_cell_footprint -verbose
+global_route -start_incremental
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_repair.rpt
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_timing.rpt
 
 source $::env(SLOE_ROOT)/flow/supplies.tcl
 estimate_parasitics -global_routing
