@@ -111,14 +111,13 @@ export MIN_ROUTING_LAYER    = Metal2
 export MAX_ROUTING_LAYER    = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(SLOE_ROOT)/flow/route_prepare.tcl
 
-# The stock repair after global routing is replaced by grt_repair.tcl, which
-# repairs slew, capacitance and setup on the global routes and hold with a
-# small margin. The stock one also repaired hold from scratch there, which
-# fixed about 1 ns of TNS a minute at this size and did not converge.
-export SKIP_INCREMENTAL_REPAIR = 1
-export POST_GLOBAL_ROUTE_TCL   = $(SLOE_ROOT)/flow/grt_repair.tcl
-export SLOE_GRT_TNS_PERCENT    = 25
-export SLOE_GRT_HOLD_MARGIN    = 0.03
+# Slew, capacitance, setup and hold are repaired on the global routes, since
+# the first routed run left long nets that placement had sized for shorter
+# wires. Only the stock stage can do it: the estimator refuses a repair in the
+# stage's POST hook (EST-0104, inconsistent parasitics state). Buffers that it
+# adds get their supplies in the hook.
+export SKIP_INCREMENTAL_REPAIR = 0
+export POST_GLOBAL_ROUTE_TCL   = $(SLOE_ROOT)/flow/supplies.tcl
 
 # No repair runs on the detailed routes. flow/route_repair.tcl repaired setup
 # and hold there, but the router's ECO pass on its changes did not converge
