@@ -155,7 +155,9 @@ model that covers it.
      - The B paths are timed before A tapes out, with the rounding input
        analysed at 0 and at 1 and the range flag nets constrained as flop
        inputs, and both ECOs are routed and timed on the A database.
-     - B-stepping sign-off, not yet run
+     - ``scripts/check_b_paths.tcl`` on the routed design of run 013
+       (rounding path +2.261 ns at 1 and +2.301 ns at 0, range status
+       +6.405 ns); the two ECOs are not yet routed
    * - R5
      - When half of a quad replays a stage that the other half has completed, a
        written flag set by that other half makes the replay read the slot's

@@ -11,39 +11,40 @@ across levels is reported.
 
 ![Routed design](runs/routed.png)
 
-The picture shows the routed design of run 012: the macro bands from south
+The picture shows the routed design of run 013: the macro bands from south
 to north (coordinate macros under the outer texel banks, two texel rows, two
 colour rows), the spare-cell clusters in red along the band edges, and every
 pin on the south edge.
 
 ## Targets and results
 
-Each figure names the run that gave it. Run 012 is the first run to GDS and
-the first whole sign-off run; its RTL is that of commit cffe4d5 and its
-stages those of commit 61fe470, with the route repair of commit bc40d56
-(see `runs/012-first-gds.rst`). Runs are listed in `runs/runs.csv`.
+Each figure names the run that gave it. Run 013 is one `make signoff` from a
+clean checkout of commit 80ed30e to GDS, the whole sign-off run and the
+project's checks (see `runs/013-clean-checkout.rst`); its RTL is that of
+commit cffe4d5, frozen. Runs are listed in `runs/runs.csv`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock `clk` | 135 MHz, slow corner, 0.22 ns setup uncertainty, 5 % OCV | **-4.550 ns** setup, 473 of 23,911 endpoints, no repair after routing | 012 |
-| Memory clock `mclk` | 100 MHz, 0.3 ns setup uncertainty | not reported apart from `clk` in run 012; +1.726 ns placed | 012, 011 |
-| Hold, every corner | no negative slack, 50 ps uncertainty | **-0.306 ns** fast corner, 456 endpoints; -0.216 ns slow | 012 |
-| Slew, capacitance | Liberty and SDC limits | **526 pins** over slew, 146 over capacitance (slow corner) | 012 |
-| Clock slew | 150 ps | **250.7 ps** at 9 of 11,672 clock pins (typical corner) | 012 |
-| Clock tree | insertion 2.5 ns, skew 0.35 ns (specification, section 12) | `clk` **3.49 to 4.61 ns, 1.13 ns** of skew; `mclk` 0.92 to 1.06 ns, 0.15 ns | 012 |
-| Port budgets | 3.0 ns rasterizer, 3.3 ns blender, 5.0 ns fill | sign-off `sdc` 21 of 21, `constrained` 19 of 19 | 012 |
-| Throughput | at least 1.9 pixel stages per cycle | 2.000 at S = 1, 2 and 8 | 012 (bench) |
-| Outline | 1.6 to 1 at 52 % starting utilization with spares | 1.599 to 1, 52.0 % | 012 |
-| Pins | every interface on the south edge in the written order | 393 of 393 in order | 012 |
-| Layers | signals Metal1 to Metal5, grid on Metal5, TopMetal1, TopMetal2 | signals Metal2 to Metal5, grid as specified | 012 |
-| Routing | no DRC | 0 router violations, 0 antenna violations; sign-off `routing` and `antenna` pass | 012 |
-| Static IR drop | within 3 % per rail | sign-off `ir` passes | 012 |
-| DRC and LVS | the kit's decks, no waiver | LVS passes; DRC **not finished**, 7 of its 9 tables without a marker | 012 |
-| Spare cells | at least 3 % of cell area, 150 um from every core point | **2.87 %** of the final cell area, 130.0 um for every type | 012 |
-| Scan | full scan, clock gating, 8 chains | 8 chains, seven of 1,576 or 1,577 flops on `clk` and one of 634 on `mclk`, each flushed in the routed netlist | 012 |
-| Gate level | bench on both netlists, no unknown control output after reset | sign-off `gatesim` 24 of 24; four-state reset bench passes | 012 |
+| Core clock `clk` | 135 MHz, slow corner, 0.22 ns setup uncertainty, 5 % OCV | **-1.953 ns** setup, 275 of 23,980 endpoints | 013 |
+| Memory clock `mclk` | 100 MHz, 0.3 ns setup uncertainty | +2.816 ns setup | 013 |
+| Hold, every corner | no negative slack, 50 ps uncertainty | **-0.080 ns** fast corner, 12 endpoints; -0.005 ns slow, 1 endpoint | 013 |
+| Slew, capacitance, fanout | Liberty and SDC limits, fanout 8 | **311 pins** over slew, 73 over capacitance (slow corner), 2 clock buffers at fanout 16 | 013 |
+| Clock slew | 150 ps | **309.9 ps** at 21 of 11,736 clock pins (typical corner) | 013 |
+| Clock tree | insertion 2.5 ns, skew 0.35 ns (specification, section 12) | `clk` **2.57 to 3.21 ns, 0.640 ns** of skew; `mclk` 0.79 to 0.84 ns, 0.045 ns | 013 |
+| Port budgets | 3.0 ns rasterizer, 3.3 ns blender, 5.0 ns fill | sign-off `sdc` 21 of 21, `constrained` 19 of 19 | 013 |
+| Throughput | at least 1.9 pixel stages per cycle | 2.000, sign-off `goals` 1 of 1 | 013 |
+| Outline | 1.6 to 1 at 52 % starting utilization with spares | 1.599 to 1, 52.1 % | 013 |
+| Pins | every interface on the south edge in the written order | 393 of 393 in order | 013 |
+| Layers | signals Metal1 to Metal5, grid on Metal5, TopMetal1, TopMetal2 | signals Metal2 to Metal5, grid as specified | 013 |
+| Routing | no DRC | 0 router violations, 0 antenna violations; sign-off `routing` and `antenna` pass | 013 |
+| Static IR drop | within 3 % per rail | sign-off `ir` passes | 013 |
+| DRC and LVS | the kit's decks, no waiver | sign-off `drc` passes the kit's deck (3 of 3, the SRAMs as black boxes, density not checked) and `lvs` 11 of 11 | 013 |
+| Spare cells | at least 3 % of cell area, 150 um from every core point | 3.24 % of the final cell area, 126.3 um for every type | 013 |
+| Scan | full scan, clock gating, 8 chains | 8 chains, seven of 1,586 flops on `clk` and one of 634 on `mclk`, each flushed in the routed netlist | 013 |
+| Gate level | bench on both netlists, no unknown control output after reset | sign-off `gatesim` 24 of 24; four-state reset bench passes | 013 |
+| B-stepping provisions | rounding and range paths kept with slack (design review R4) | both kept; rounding +2.261 ns at 1, range status +6.405 ns | 013 |
 | Size | planned 32,000 instances | 67,391 cells at first synthesis (ABC buffers aside) | 002 |
-| Sign-off | SIGNOFF PASS | **not signed off**, see below | 012 |
+| Sign-off | SIGNOFF PASS | **not signed off**, see below | 013 |
 
 Figures in bold miss their target.
 
@@ -53,25 +54,25 @@ The design is **not signed off**. The RTL is frozen (specification, section
 14): the RTL, the port list and the south-edge pin order change only for a
 reason from a run report, a review case or a failing test.
 
-Run 012 took the design to a routed, filled and streamed layout with no
-router or antenna violation, and ran the whole sign-off on it. The repair
-stage after routing did not finish (its rerouting rose to 355,208 violations
-and was stopped), so the layout carries no timing repair after routing. Open
-items, each in `signoff/pending` with its figure:
+Run 013 went from a clean checkout to a routed, filled and streamed layout
+with no router or antenna violation and ran the whole sign-off on it.
+Slew, capacitance, setup and hold are now repaired on the global routes,
+and nothing is repaired after detailed routing. Open items, each in
+`signoff/pending` with its figure:
 
-- setup, hold, slew and capacitance after routing (no repair after routing);
-- the `clk` tree's insertion delay, skew and clock slew;
-- the spare cells' share of the final cell area (the floorplan now places
-  more clusters, not yet run);
-- the B-stepping provisions, which run 012's floorplan removed (kept by the
-  floorplan from commit 252fe01, not yet run), and so the B-stepping paths.
-- the `rtl` comparison (1,754 registers differ, 751 have no partner), whose
-  cause is not found, while `equiv` and `gatesim` pass;
-- DRC, whose last two tables had not finished when the run was stopped.
+- setup, hold, slew and capacitance after routing. A repair on the
+  detailed routes (`flow/route_repair.tcl`, not in the flow) mends the
+  timing, but the router's pass over its changes does not converge.
+- the `clk` tree: insertion delay, skew, clock-pin slew and the fanout of
+  two gated-branch buffers, and the SRAM clock pins, which the tree builder
+  puts on a tree of their own beside the register tree.
+- the `rtl` comparison, which pairs registers by name while synthesis
+  renames reshaped arrays, a recoded state machine and merged registers.
+- the kit's density rules, which sign-off leaves unchecked while the layout
+  carries no metal fill.
 
-The missing crossing and constant-output entries that failed `crossings` and
-`structure` in run 012 are in the configuration now, and both checks pass on
-its netlist.
+The spare cells (3.24 %) and the B-stepping provisions, open after run 012,
+pass in run 013.
 
 ## Use
 
@@ -92,7 +93,7 @@ Other targets:
 | `make model` | Runs the two Murphi protocol models (needs the apt package `rumur`) |
 | `make flow-synth` ... `make flow-final` | One implementation stage each, restarting from the stage whose inputs changed |
 | `make gate-scan`, `make gate-reset`, `make gate-cases` | Scan flush through every chain and the four-state reset bench on a database's netlist (`GATE_DB`) |
-| `make signoff` | Every stage to GDS, the whole sign-off run, then `scripts/check_layout.sh` and the gate-level benches |
+| `make signoff` | Every stage to GDS on 10 threads, the whole sign-off run on 12, then `scripts/check_layout.sh` and the gate-level benches (about four hours in run 013) |
 
 `build/` holds every product. Make it a link to a folder outside the checkout
 (for example under `/var/cache`) before the first run.
