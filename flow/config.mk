@@ -47,6 +47,11 @@ export SYNTH_HDL_FRONTEND    = slang
 export ABC_AREA              = 1
 export SYNTH_MEMORY_MAX_BITS = 16384
 
+# Register names as in the RTL, for the sign-off rtl check. Arrays are mapped
+# to flops before synthesis, and the fill engine's state keeps its encoding.
+export SYNTH_CANONICALIZE_TCL = $(SLOE_ROOT)/flow/keep_names.tcl
+export SYNTH_ARGS             = -nofsm
+
 # ==============================================================================
 # Floorplan
 # ==============================================================================
