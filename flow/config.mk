@@ -35,6 +35,12 @@ export ADDITIONAL_LIBS      = $(ADDITIONAL_TYP_LIBS)
 
 export CORNERS = slow fast
 
+# Estimates use capacitances raised to match extraction, and repair aims
+# below the limits for the routes' detours.
+export LAYER_PARASITICS_FILE = $(SLOE_ROOT)/flow/layer_rc.tcl
+export SLEW_MARGIN           = 20
+export CAP_MARGIN            = 20
+
 # The pin script runs as ORFS's footprint script, which would otherwise load
 # the kit's pad views as well.
 export LOAD_ADDITIONAL_FILES = 0

@@ -50,7 +50,7 @@ FLOW_FLOORPLAN_FILES = $(addprefix $(SLOE_ROOT)/flow/,provisions.tcl tracks.tcl 
 # Yosys sees the RTL and, through ABC, the clock periods alone. The rest of
 # the SDC reaches the database in the step after it.
 $(eval $(call flow_stamp,yosys,Design and kit|Synthesis,,$(SLOE_RTL_FILES) $(SLOE_ROOT)/flow/keep_names.tcl,grep create_clock $(FLOW_SDC);))
-$(eval $(call flow_stamp,synth,Design and kit,$(FLOW_RESULTS)/1_2_yosys.v,$(FLOW_SDC)))
+$(eval $(call flow_stamp,synth,Design and kit,$(FLOW_RESULTS)/1_2_yosys.v,$(FLOW_SDC) $(SLOE_ROOT)/flow/layer_rc.tcl))
 $(eval $(call flow_stamp,floorplan,Floorplan,$(FLOW_RESULTS)/1_synth.odb,$(FLOW_RESULTS)/1_synth.sdc $(FLOW_FLOORPLAN_FILES)))
 $(eval $(call flow_stamp,place,Placement,$(FLOW_RESULTS)/2_floorplan.odb,$(FLOW_RESULTS)/2_floorplan.sdc $(addprefix $(SLOE_ROOT)/flow/,scan_stitch.tcl netlist.tcl bands.tcl resize.tcl place_repair.tcl supplies.tcl)))
 $(eval $(call flow_stamp,cts,Clock tree,$(FLOW_RESULTS)/3_place.odb,$(FLOW_RESULTS)/3_place.sdc $(FLOW_SDC) $(addprefix $(SLOE_ROOT)/flow/,cts.tcl supplies.tcl)))

@@ -14,7 +14,7 @@ read_db $::env(SLOE_DB)
 # The functional SDC as sign-off reads it, with the test pins held
 unset -nocomplain ::env(SLOE_FLOW)
 read_sdc $::env(SLOE_ROOT)/constraints/sloe_pxp_func.sdc
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source $::env(SLOE_ROOT)/flow/layer_rc.tcl
 estimate_parasitics -placement
 
 set report [open $::env(SLOE_REPORT) w]

@@ -228,7 +228,12 @@ if {$tree_built} {
 # Parasitics
 # ==============================================================================
 
-source [check::setting $settings PLATFORM_DIR]/setRC.tcl
+# Estimates use the flow's own layer values where it sets them
+if {[regexp -line {^set env\(LAYER_PARASITICS_FILE\) } $settings]} {
+    source [check::setting $settings LAYER_PARASITICS_FILE]
+} else {
+    source [check::setting $settings PLATFORM_DIR]/setRC.tcl
+}
 if {[info exists ::env(SLOE_SPEF)] && $::env(SLOE_SPEF) ne ""} {
     read_spef $::env(SLOE_SPEF)
     set parasitics "SPEF [file tail $::env(SLOE_SPEF)]"

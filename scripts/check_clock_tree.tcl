@@ -95,7 +95,12 @@ foreach clock [all_clocks] {
 # Parasitics
 # ==============================================================================
 
-source [check::setting $settings PLATFORM_DIR]/setRC.tcl
+# Estimates use the flow's own layer values where it sets them
+if {[regexp -line {^set env\(LAYER_PARASITICS_FILE\) } $settings]} {
+    source [check::setting $settings LAYER_PARASITICS_FILE]
+} else {
+    source [check::setting $settings PLATFORM_DIR]/setRC.tcl
+}
 
 set routed 0
 set guided 0
