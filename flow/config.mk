@@ -108,9 +108,12 @@ export POST_DETAIL_PLACE_TCL  = $(SLOE_ROOT)/flow/place_repair.tcl
 
 export CTS_CLUSTER_SIZE       = 8
 # The first routed tree had about 25 levels on the longest branch, most of
-# them repeaters every 100 um, and missed the insertion limit by 2 ns.
-export CTS_BUF_DISTANCE       = 200
+# them repeaters every 100 um, and missed the insertion limit by 2 ns. At
+# 350 um the register tree has 7 or 8 buffers on a path, 4 or 5 fewer than at
+# 200 um, and arrives 0.4 ns sooner. At 500 um the gated branches were later.
+export CTS_BUF_DISTANCE       = 350
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(SLOE_ROOT)/flow/cts_prepare.tcl
 export POST_CTS_TCL           = $(SLOE_ROOT)/flow/cts.tcl
 export HOLD_SLACK_MARGIN      = 0.05
 

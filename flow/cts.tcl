@@ -21,6 +21,11 @@ foreach port {clk mclk} {
         -buffer_name clkbuf_port_$port -net_name ${port}_port
     puts "cts: buffer at port $port, ($x, $y)"
 }
+
+# The SRAM pins, fanout and leaf fixes edit the database directly and must
+# come after insert_buffer, which refuses to run on the edited nets (EST-0104).
+source $::env(SLOE_ROOT)/flow/cts_tree.tcl
+
 read_sdc $::env(SLOE_SDC)
 estimate_parasitics -placement
 
