@@ -133,7 +133,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(SLOE_ROOT)/flow/route_prepare.tcl
 export SKIP_INCREMENTAL_REPAIR = 0
 export POST_GLOBAL_ROUTE_TCL   = $(SLOE_ROOT)/flow/supplies.tcl
 
-# No repair runs on the detailed routes. flow/route_repair.tcl repaired setup
-# and hold there, but the router's ECO pass on its changes did not converge
-# (355,208 violations after rewiring 6,939 nets, run 012).
-export PRE_FILLCELL_TCL =
+# Slew and capacitance repair, setup sizing and hold buffers on the detailed
+# routes, ahead of the fill (route_repair.tcl). The hold margin has its own
+# name, since ORFS clears HOLD_SLACK_MARGIN in this stage.
+export PRE_FILLCELL_TCL       = $(SLOE_ROOT)/flow/route_repair.tcl
+export SLOE_ROUTE_HOLD_MARGIN = 0.02
+
+# Plain fill only, no decap cells
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

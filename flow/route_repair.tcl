@@ -2,11 +2,10 @@
 # route_repair.tcl                      Timing repair on the routed design
 # ==============================================================================
 
-# Runs ahead of the filler cells. Setup and hold are repaired on extracted
-# parasitics, only new and resized cells are legalized, and the router then
-# rewires the nets whose pins changed.
-
-# ORFS clears HOLD_SLACK_MARGIN in this stage, so the margin has its own name.
+# Runs ahead of the filler cells. Slew and capacitance are repaired first,
+# then setup by sizing and hold by delay buffers, on extracted parasitics.
+# Only new and resized cells are legalized, and the router then rewires the
+# nets whose pins changed.
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
@@ -16,6 +15,9 @@ proc report_repair {title} {
     report_worst_slack -min -digits 3
     report_tns -digits 3
     report_tns -min -digits 3
+    puts "route_repair: setup endpoints [sta::endpoint_violation_count max],\
+        hold endpoints [sta::endpoint_violation_count min],\
+        slew [sta::max_slew_violation_count], capacitance [sta::max_capacitance_violation_count]"
 }
 
 # ==============================================================================
@@ -30,12 +32,38 @@ read_spef $::env(RESULTS_DIR)/5_2_route.spef
 report_repair "routed, extracted"
 
 # ==============================================================================
+# Wires that the router cannot read back
+# ==============================================================================
+
+# A wire that ends at an off-grid macro or port pin is stored with a
+# zero-length extension, which the router reads back as a diagonal step
+# (DRT-1010). Rewriting those ends left breaks that the router's final
+# connectivity check refused (DRT-0206), so such nets are routed anew.
+proc extended_nets {block} {
+    set decoder [odb::dbWireDecoder]
+    set nets {}
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {[$net isSpecial] || $wire eq "NULL"} {
+            continue
+        }
+        $decoder begin $wire
+        while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+            if {$op == $odb::dbWireDecoder_POINT_EXT} {
+                lappend nets $net
+                break
+            }
+        }
+    }
+    return $nets
+}
+
+set unread [extended_nets $block]
+
+# ==============================================================================
 # Cells before repair
 # ==============================================================================
 
-# Buffer removal merges two nets' wires into one with a diagonal step, and pin
-# swaps move a net to another pin, so each net's pins are kept as well as
-# each cell's place and master.
 proc net_pins {net} {
     set pins {}
     foreach iterm [$net getITerms] {
@@ -64,10 +92,27 @@ foreach net [$block getNets] {
 
 global_route -start_incremental
 
-# Slew and capacitance first, since a long routed net can miss both.
+# The scan-enable nets are kept out of the slew and fanout repair. On run
+# 013's routed database, buffering them drove the router's first pass over
+# the changes to 477,175 violations, and without them the pass converged.
+set kept {}
+foreach inst [$block getInsts] {
+    set iterm [$inst findITerm SCE]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && ![[$iterm getNet] isDoNotTouch]} {
+        [$iterm getNet] setDoNotTouch 1
+        lappend kept [$iterm getNet]
+    }
+}
+puts "route_repair: [llength $kept] scan-enable nets kept"
 repair_design -verbose
-repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_gate_cloning -match_cell_footprint -verbose
-repair_timing -hold -hold_margin $::env(SLOE_ROUTE_HOLD_MARGIN) -verbose
+foreach net $kept {
+    $net setDoNotTouch 0
+}
+
+# No buffering, cloning or pin swaps for setup, so the changes stay local
+repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_buffering \
+    -skip_gate_cloning -skip_buffer_removal -skip_pin_swap -match_cell_footprint -verbose
+repair_timing -hold -hold_margin $::env(SLOE_ROUTE_HOLD_MARGIN) -match_cell_footprint -verbose
 report_repair "repaired, before legalization"
 
 # ==============================================================================
@@ -123,22 +168,8 @@ foreach net [$block getNets] {
         dict set nets $name $net
     }
 }
-# The router's access to the off-grid macro and port pins comes back from the
-# database as diagonal steps (DRT-1010), which it refuses to read, so those
-# nets are routed again as well.
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-        continue
-    }
-    set pinned [expr {[llength [$net getBTerms]] > 0}]
-    foreach iterm [$net getITerms] {
-        if {[[[$iterm getInst] getMaster] isBlock]} {
-            set pinned 1
-        }
-    }
-    if {$pinned} {
-        dict set nets [$net getName] $net
-    }
+foreach net $unread {
+    dict set nets [$net getName] $net
 }
 
 set destroyed 0
@@ -149,15 +180,63 @@ dict for {name net} $nets {
         incr destroyed
     }
 }
-puts "route_repair: [llength $changed] cells changed, wires of $destroyed nets removed"
+puts "route_repair: [llength $changed] cells changed, [llength $unread] nets with extended ends,\
+    wires of $destroyed nets removed"
 
 source $::env(SLOE_ROOT)/flow/supplies.tcl
 global_route -end_incremental
 
-detailed_route -output_drc $::env(REPORTS_DIR)/5_3_repair_drc.rpt -verbose 1
-if {[check_antennas]} {
+# ==============================================================================
+# Detailed routing
+# ==============================================================================
+
+# The router can stop in its final connectivity check on a net that the ECO
+# did not touch (DRT-0206, a pin not visited). The nets it names are found in
+# the stage log, their wires removed, and the routing run once more.
+proc unvisited_nets {log offset} {
+    set names {}
+    set handle [open $log]
+    seek $handle $offset
+    foreach line [split [read $handle] "\n"] {
+        if {[regexp {^Error: (\S+) \d+ pins? not visited} $line -> name]} {
+            lappend names [string map {\\ {}} $name]
+        }
+    }
+    close $handle
+    return [lsort -unique $names]
+}
+
+set log $::env(LOG_DIR)/5_3_fillcell.tmp.log
+set attempt 1
+while 1 {
+    set offset [file size $log]
+    if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_3_repair_drc.rpt -verbose 1} message]} {
+        break
+    }
+    set names [unvisited_nets $log $offset]
+    puts "route_repair: detailed route attempt $attempt failed ($message), [llength $names] nets not connected"
+    if {$attempt >= 2 || ![llength $names]} {
+        error "route_repair: detailed route failed: $message"
+    }
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            puts "route_repair: wires of $name removed"
+        }
+    }
+    incr attempt
+}
+
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
     repair_antennas
     detailed_route -output_drc $::env(REPORTS_DIR)/5_3_repair_drc.rpt -verbose 1
+    incr rounds
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_3_repair_antennas.log
+if {![design_is_routed]} {
+    error "route_repair: the design has unrouted nets"
 }
 
 # ==============================================================================
