@@ -90,6 +90,12 @@ foreach net [$block getNets] {
 # Repair
 # ==============================================================================
 
+# The stage sets no routing layers or capacities. Without them the
+# incremental global route reported nothing, and the router's first pass
+# reached 393,042 violations at 30 %, against 6,005 for the same repair with
+# the layers set.
+source $::env(SLOE_ROOT)/flow/fastroute.tcl
+source $::env(SLOE_ROOT)/flow/route_prepare.tcl
 global_route -start_incremental
 
 # The scan-enable nets are kept out of the slew and fanout repair. On run
@@ -184,7 +190,7 @@ puts "route_repair: [llength $changed] cells changed, [llength $unread] nets wit
     wires of $destroyed nets removed"
 
 source $::env(SLOE_ROOT)/flow/supplies.tcl
-global_route -end_incremental
+global_route -end_incremental -allow_congestion -verbose
 
 # ==============================================================================
 # Detailed routing
