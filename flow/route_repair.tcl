@@ -2,8 +2,8 @@
 # route_repair.tcl                      Timing repair on the routed design
 # ==============================================================================
 
-# Runs ahead of the filler cells. Slew and capacitance are repaired first,
-# then setup by sizing and hold by delay buffers, on extracted parasitics.
+# Runs ahead of the filler cells. Setup is repaired by sizing and hold by
+# delay buffers, on extracted parasitics.
 # Only new and resized cells are legalized, and the router then rewires the
 # nets whose pins changed.
 set block [ord::get_db_block]
@@ -90,32 +90,16 @@ foreach net [$block getNets] {
 # Repair
 # ==============================================================================
 
-# The stage sets no routing layers or capacities. Without them the
-# incremental global route reported nothing, and the router's first pass
-# reached 393,042 violations at 30 %, against 6,005 for the same repair with
-# the layers set.
+# Layers and capacities as in global routing, which this stage does not set
 source $::env(SLOE_ROOT)/flow/fastroute.tcl
 source $::env(SLOE_ROOT)/flow/route_prepare.tcl
 global_route -start_incremental
 
-# The scan-enable nets are kept out of the slew and fanout repair. On run
-# 013's routed database, buffering them drove the router's first pass over
-# the changes to 477,175 violations, and without them the pass converged.
-set kept {}
-foreach inst [$block getInsts] {
-    set iterm [$inst findITerm SCE]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && ![[$iterm getNet] isDoNotTouch]} {
-        [$iterm getNet] setDoNotTouch 1
-        lappend kept [$iterm getNet]
-    }
-}
-puts "route_repair: [llength $kept] scan-enable nets kept"
-repair_design -verbose
-foreach net $kept {
-    $net setDoNotTouch 0
-}
-
-# No buffering, cloning or pin swaps for setup, so the changes stay local
+# No slew or capacitance repair, and no buffering, cloning or pin swaps for
+# setup. Three of four trials on run 013's routed database in which
+# repair_design buffered nets drove the router's first pass over the changes
+# past 390,000 violations, one of them with the scan-enable nets kept out.
+# Sizing with hold buffers alone converged.
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_buffering \
     -skip_gate_cloning -skip_buffer_removal -skip_pin_swap -match_cell_footprint -verbose
 repair_timing -hold -hold_margin $::env(SLOE_ROUTE_HOLD_MARGIN) -match_cell_footprint -verbose
