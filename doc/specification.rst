@@ -497,8 +497,11 @@ TopMetal2   Horizontal  Stripes over the whole core
 
 The ``clk`` tree is built from the south edge with clusters of at most 8,
 because the kit's fanout limit of 8 applies to clocks too, and the macros'
-clock pins are on the register tree. The ``mclk`` tree is a small one in the
-south-east corner.
+clock pins are on the register tree. The tree builder would give the SRAM
+clock pins a tree of their own, so they are taken off ``clk`` while the tree
+is built. Each is then driven by a buffer beside its macro, fed from the
+input net of the nearest leaf buffer of the ungated register tree. The
+``mclk`` tree is a small one in the south-east corner.
 
 10.4 Spare cells
 ----------------

@@ -133,11 +133,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(SLOE_ROOT)/flow/route_prepare.tcl
 export SKIP_INCREMENTAL_REPAIR = 0
 export POST_GLOBAL_ROUTE_TCL   = $(SLOE_ROOT)/flow/supplies.tcl
 
-# Slew and capacitance repair, setup sizing and hold buffers on the detailed
-# routes, ahead of the fill (route_repair.tcl). The hold margin has its own
-# name, since ORFS clears HOLD_SLACK_MARGIN in this stage.
-export PRE_FILLCELL_TCL       = $(SLOE_ROOT)/flow/route_repair.tcl
-export SLOE_ROUTE_HOLD_MARGIN = 0.02
+# No repair runs on the detailed routes. The same setup sizing and hold
+# buffers as flow/route_repair.tcl routed from 12,724 to 16 violations in a
+# session of their own on run 013's routed database, but with the script as
+# this stage's hook the router's first pass reached 459,971 at 30 %.
+export PRE_FILLCELL_TCL =
 
 # Plain fill only, no decap cells
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -20,7 +20,8 @@ while {[llength $nets]} {
         if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
             continue
         }
-        set output [[$inst getFirstOutput] getNet]
+        set first [$inst getFirstOutput]
+        set output [expr {$first eq "NULL" ? "NULL" : [$first getNet]}]
         if {$output eq "NULL"} {
             continue
         }
@@ -90,7 +91,11 @@ foreach inst [$block getInsts] {
     if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
         continue
     }
-    set output [[$inst getFirstOutput] getNet]
+    set first [$inst getFirstOutput]
+    if {$first eq "NULL"} {
+        continue
+    }
+    set output [$first getNet]
     if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} {
         continue
     }
@@ -108,7 +113,8 @@ foreach inst [$block getInsts] {
     set axis [expr {[$box dx] >= [$box dy] ? 1 : 2}]
     set loads [lsort -integer -index $axis $loads]
     set feed [[$inst findITerm A] getNet]
-    set gated [string match sg13g2_*lgcp* [[[[$feed getFirstOutput] getInst] getMaster] getName]]
+    set driver [$feed getFirstOutput]
+    set gated [expr {$driver ne "NULL" && [string match sg13g2_*lgcp* [[[$driver getInst] getMaster] getName]]}]
     set groups [expr {([llength $loads] + 7) / 8}]
     set size [expr {([llength $loads] + $groups - 1) / $groups}]
     for {set group 1} {$group < $groups} {incr group} {
@@ -151,7 +157,11 @@ foreach inst [$block getInsts] {
     if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
         continue
     }
-    set output [[$inst getFirstOutput] getNet]
+    set first [$inst getFirstOutput]
+    if {$first eq "NULL"} {
+        continue
+    }
+    set output [$first getNet]
     if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} {
         continue
     }
