@@ -113,6 +113,9 @@ foreach inst [$block getInsts] {
     set axis [expr {[$box dx] >= [$box dy] ? 1 : 2}]
     set loads [lsort -integer -index $axis $loads]
     set feed [[$inst findITerm A] getNet]
+    if {$feed eq "NULL"} {
+        continue
+    }
     set driver [$feed getFirstOutput]
     set gated [expr {$driver ne "NULL" && [string match sg13g2_*lgcp* [[[$driver getInst] getMaster] getName]]}]
     set groups [expr {([llength $loads] + 7) / 8}]

@@ -21,7 +21,10 @@ pin on the south edge.
 Each figure names the run that gave it. Run 013 is one `make signoff` from a
 clean checkout of commit 80ed30e to GDS, the whole sign-off run and the
 project's checks (see `runs/013-clean-checkout.rst`); its RTL is that of
-commit cffe4d5, frozen. Runs are listed in `runs/runs.csv`.
+commit cffe4d5, frozen. Run 014, from a clean checkout of commits d9969c6
+to 3b6de74 with the same RTL, stopped in global routing, so its figures
+come from the placed design and the clock tree
+(`runs/014-global-route-stop.rst`). Runs are listed in `runs/runs.csv`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -29,8 +32,11 @@ commit cffe4d5, frozen. Runs are listed in `runs/runs.csv`.
 | Memory clock `mclk` | 100 MHz, 0.3 ns setup uncertainty | +2.816 ns setup | 013 |
 | Hold, every corner | no negative slack, 50 ps uncertainty | **-0.080 ns** fast corner, 12 endpoints; -0.005 ns slow, 1 endpoint | 013 |
 | Slew, capacitance, fanout | Liberty and SDC limits, fanout 8 | **311 pins** over slew, 73 over capacitance (slow corner), 2 clock buffers at fanout 16 | 013 |
+| Clock buffer fanout | 8 | 8 at most on the built tree, not routed | 014 |
 | Clock slew | 150 ps | **309.9 ps** at 21 of 11,736 clock pins (typical corner) | 013 |
 | Clock tree | insertion 2.5 ns, skew 0.35 ns (specification, section 12) | `clk` **2.57 to 3.21 ns, 0.640 ns** of skew; `mclk` 0.79 to 0.84 ns, 0.045 ns | 013 |
+| Clock tree, placement parasitics | as above, SRAM clock pins on the register tree | `clk` **2.43 to 3.32 ns, 0.884 ns**, SRAM pins on the register tree at 2.63 to 2.98 ns; `mclk` 0.89 to 1.05 ns, 0.160 ns | 014 |
+| Register names | sign-off `rtl` | **fails** on run 013's final netlist (1,756 of 10,869 registers); passes 7 of 7 on run 014's placed netlist | 013, 014 |
 | Port budgets | 3.0 ns rasterizer, 3.3 ns blender, 5.0 ns fill | sign-off `sdc` 21 of 21, `constrained` 19 of 19 | 013 |
 | Throughput | at least 1.9 pixel stages per cycle | 2.000, sign-off `goals` 1 of 1 | 013 |
 | Outline | 1.6 to 1 at 52 % starting utilization with spares | 1.599 to 1, 52.1 % | 013 |
@@ -54,25 +60,32 @@ The design is **not signed off**. The RTL is frozen (specification, section
 14): the RTL, the port list and the south-edge pin order change only for a
 reason from a run report, a review case or a failing test.
 
-Run 013 went from a clean checkout to a routed, filled and streamed layout
-with no router or antenna violation and ran the whole sign-off on it.
-Slew, capacitance, setup and hold are now repaired on the global routes,
-and nothing is repaired after detailed routing. Open items, each in
+Run 013 went from a clean checkout to a routed, streamed layout with no
+router or antenna violation and ran the whole sign-off on it. Run 014
+brought the RTL register names through synthesis, so that the `rtl` check
+passes on its placed netlist, and put the SRAM clock pins on the register
+tree, but it stopped in global routing. Open items, each in
 `signoff/pending` with its figure:
 
-- setup, hold, slew and capacitance after routing. A repair on the
-  detailed routes (`flow/route_repair.tcl`, not in the flow) mends the
-  timing, but the router's pass over its changes does not converge.
-- the `clk` tree: insertion delay, skew, clock-pin slew and the fanout of
-  two gated-branch buffers, and the SRAM clock pins, which the tree builder
-  puts on a tree of their own beside the register tree.
-- the `rtl` comparison, which pairs registers by name while synthesis
-  renames reshaped arrays, a recoded state machine and merged registers.
+- setup, hold, slew and capacitance after routing. Run 013 is repaired on
+  the global routes only. In run 014 the repair in global routing met hold
+  misses of up to 1.5 ns on scan shifts into a late gated branch, and the
+  incremental route of its hold buffers overflowed. The repair on the
+  detailed routes (`flow/route_repair.tcl`) is out of the flow, since the
+  router does not converge on its changes when it runs as the stage's hook.
+- the `clk` tree: insertion delay and skew. The gated branch of
+  `u_combiner.g_lane[1].lane_clk` (468 registers over about 1.2 mm) sets the
+  latest arrival, and the tree builder pads the other branches to it.
+  Copying the larger clock gates took 0.51 ns off the latest register in a
+  trial on run 014's placement, not yet routed.
+- the `rtl` comparison, which passes on run 014's placed netlist but has not
+  run on a final netlist of the new synthesis.
 - the kit's density rules, which sign-off leaves unchecked while the layout
   carries no metal fill.
 
-The spare cells (3.24 %) and the B-stepping provisions, open after run 012,
-pass in run 013.
+Run 013's fill held 110,158 decap cells from the platform's default list,
+where plain fill cells are wanted. The flow now lists the plain fill cells
+alone.
 
 ## Use
 
