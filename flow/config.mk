@@ -114,6 +114,15 @@ export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 350
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(SLOE_ROOT)/flow/cts_prepare.tcl
+
+# The tree builder puts the clock gates on a tree of their own and by
+# default groups them four to a buffer over up to 1.4 mm. Groups are kept
+# within 200 um. The stock script takes CTS_ARGS in place of its own list.
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
+                                -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+                                -distance_between_buffers $(CTS_BUF_DISTANCE) \
+                                -macro_clustering_size 4 \
+                                -macro_clustering_max_diameter 200
 export POST_CTS_TCL           = $(SLOE_ROOT)/flow/cts.tcl
 export HOLD_SLACK_MARGIN      = 0.05
 
@@ -133,11 +142,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(SLOE_ROOT)/flow/route_prepare.tcl
 export SKIP_INCREMENTAL_REPAIR = 0
 export POST_GLOBAL_ROUTE_TCL   = $(SLOE_ROOT)/flow/supplies.tcl
 
-# No repair runs on the detailed routes. The same setup sizing and hold
-# buffers as flow/route_repair.tcl routed from 12,724 to 16 violations in a
-# session of their own on run 013's routed database, but with the script as
-# this stage's hook the router's first pass reached 459,971 at 30 %.
-export PRE_FILLCELL_TCL =
+# Slew and capacitance repair, setup sizing and hold buffers on the detailed
+# routes, ahead of the fill (route_repair.tcl). The hold margin has its own
+# name, since ORFS clears HOLD_SLACK_MARGIN in this stage.
+export PRE_FILLCELL_TCL       = $(SLOE_ROOT)/flow/route_repair.tcl
+export SLOE_ROUTE_HOLD_MARGIN = 0.02
 
 # Plain fill only, no decap cells
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

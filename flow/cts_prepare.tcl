@@ -14,3 +14,89 @@ foreach pin [get_pins -quiet -of_objects [get_nets clk]] {
     disconnect_pin clk $pin
 }
 puts "cts_prepare: [llength $::sram_clock_pins] SRAM clock pins off clk"
+
+# ==============================================================================
+# Clock gate copies
+# ==============================================================================
+
+# A clock gate drives its whole branch from one place, and the largest branch
+# (u_combiner.g_lane[1].lane_clk, 468 registers over about 1.2 by 1.2 mm) set
+# the latency that the tree builder padded every other branch to. A gate with
+# more than 32 registers is copied, one copy for each group of at most 32
+# registers split along the longer side of their box, and each copy is placed
+# amid its group.
+set gate_limit 32
+
+proc sloe_split_groups {loads limit} {
+    if {[llength $loads] <= $limit} {
+        return [list $loads]
+    }
+    set xs [lmap item $loads {lindex $item 1}]
+    set ys [lmap item $loads {lindex $item 2}]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $loads]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [sloe_split_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+        [sloe_split_groups [lrange $sorted $half end] $limit]]
+}
+
+set block [ord::get_db_block]
+set copies 0
+set split 0
+foreach gate [$block getInsts] {
+    if {![string match sg13g2_*lgcp* [[$gate getMaster] getName]]} {
+        continue
+    }
+    set output [[$gate findITerm GCLK] getNet]
+    if {$output eq "NULL"} {
+        continue
+    }
+    set loads {}
+    foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            lappend loads [list $iterm $x $y]
+        }
+    }
+    if {[llength $loads] <= $gate_limit} {
+        continue
+    }
+    set groups [sloe_split_groups $loads $gate_limit]
+    set index 0
+    foreach group $groups {
+        set sum_x 0
+        set sum_y 0
+        foreach item $group {
+            incr sum_x [lindex $item 1]
+            incr sum_y [lindex $item 2]
+        }
+        set x [expr {$sum_x / [llength $group]}]
+        set y [expr {$sum_y / [llength $group]}]
+        if {$index == 0} {
+            $gate setLocation $x $y
+        } else {
+            set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_part$index]
+            foreach pin {GATE SCE CLK} {
+                set iterm [$gate findITerm $pin]
+                if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+                    [$copy findITerm $pin] connect [$iterm getNet]
+                }
+            }
+            set net [odb::dbNet_create $block [$output getName]_part$index]
+            $net setSigType CLOCK
+            [$copy findITerm GCLK] connect $net
+            foreach item $group {
+                set iterm [lindex $item 0]
+                $iterm disconnect
+                $iterm connect $net
+            }
+            $copy setLocation $x $y
+            $copy setPlacementStatus PLACED
+            incr copies
+        }
+        incr index
+    }
+    incr split
+}
+puts "cts_prepare: $split clock gates copied into $copies more"

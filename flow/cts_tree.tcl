@@ -9,9 +9,10 @@ set dbu [$block getDbUnitsPerMicron]
 # The walk follows buffers only, so the branches behind the clock gates are
 # left out and no SRAM lands on a gated clock.
 set leaves {}
-set nets [list [[$block findBTerm clk] getNet]]
+set nets [list [list [[$block findBTerm clk] getNet] 0]]
 while {[llength $nets]} {
-    set nets [lassign $nets net]
+    set nets [lassign $nets item]
+    lassign $item net depth
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} {
             continue
@@ -33,16 +34,25 @@ while {[llength $nets]} {
             }
         }
         if {$leaf} {
-            lappend leaves $inst
+            lappend leaves [list $inst [expr {$depth + 1}]]
         }
-        lappend nets $output
+        lappend nets [list $output [expr {$depth + 1}]]
     }
 }
-puts "cts_tree: [llength $leaves] leaf buffers on the ungated tree"
+
+# Most leaves sit at one depth. A leaf higher up feeds its registers early,
+# and an SRAM hung there was clocked 0.39 ns ahead of every register.
+set counts [dict create]
+foreach item $leaves {
+    dict incr counts [lindex $item 1]
+}
+set common [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
+puts "cts_tree: [llength $leaves] leaf buffers on the ungated tree, most at depth $common"
 
 # One buffer per SRAM clock pin
-# The buffer is driven from the input net of the nearest leaf buffer whose
-# fanout stays below 8, so the pin sits at the depth of the registers.
+# The buffer is driven from the input net of the nearest leaf buffer at the
+# common depth whose fanout stays below 8, so the pin sits at the depth of
+# the registers.
 set clock_master [[ord::get_db] findMaster sg13g2_buf_16]
 set index 0
 foreach name $::sram_clock_pins {
@@ -50,9 +60,10 @@ foreach name $::sram_clock_pins {
     lassign [$pin getAvgXY] found x y
     set best ""
     set best_distance 1e30
-    foreach leaf $leaves {
+    foreach item $leaves {
+        lassign $item leaf depth
         set feed [[$leaf findITerm A] getNet]
-        if {[llength [$feed getITerms]] > 8} {
+        if {$depth != $common || [llength [$feed getITerms]] > 8} {
             continue
         }
         lassign [$leaf getLocation] leaf_x leaf_y

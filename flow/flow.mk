@@ -56,7 +56,7 @@ $(eval $(call flow_stamp,place,Placement,$(FLOW_RESULTS)/2_floorplan.odb,$(FLOW_
 $(eval $(call flow_stamp,cts,Clock tree,$(FLOW_RESULTS)/3_place.odb,$(FLOW_RESULTS)/3_place.sdc $(FLOW_SDC) $(addprefix $(SLOE_ROOT)/flow/,cts_prepare.tcl cts.tcl cts_tree.tcl supplies.tcl)))
 $(eval $(call flow_stamp,grt,Routing,$(FLOW_RESULTS)/4_cts.odb,$(addprefix $(SLOE_ROOT)/flow/,route_prepare.tcl supplies.tcl)))
 $(eval $(call flow_stamp,route,Routing,$(FLOW_RESULTS)/5_1_grt.odb,))
-$(eval $(call flow_stamp,repair,Routing,$(FLOW_RESULTS)/5_2_route.odb,$(addprefix $(SLOE_ROOT)/flow/,route_repair.tcl supplies.tcl)))
+$(eval $(call flow_stamp,repair,Routing,$(FLOW_RESULTS)/5_2_route.odb,$(addprefix $(SLOE_ROOT)/flow/,route_repair.tcl route_extract.tcl fastroute.tcl route_prepare.tcl supplies.tcl)))
 $(eval $(call flow_stamp,final,Routing,$(FLOW_RESULTS)/5_route.odb,))
 
 # ==============================================================================

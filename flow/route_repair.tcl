@@ -2,11 +2,10 @@
 # route_repair.tcl                      Timing repair on the routed design
 # ==============================================================================
 
-# Written as the hook ahead of the filler cells (PRE_FILLCELL_TCL), and kept
-# out of the flow while the router does not converge on its changes there.
-# Setup is repaired by sizing and hold by delay buffers, on extracted
-# parasitics. Only new and resized cells are legalized, and the router then
-# rewires the nets whose pins changed.
+# Runs ahead of the filler cells. Slew and capacitance are repaired first,
+# then setup by sizing and hold by delay buffers, on extracted parasitics.
+# Only new and resized cells are legalized, and the router then rewires the
+# nets whose pins changed.
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
@@ -25,11 +24,15 @@ proc report_repair {title} {
 # Extraction
 # ==============================================================================
 
-# The SPEF is read back, so both corners get the extracted parasitics.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_2_route.spef
-read_spef $::env(RESULTS_DIR)/5_2_route.spef
+# Extraction runs in a session of its own. Run in this session, it sent the
+# router's first pass over the changes past 450,000 violations at 30 % in
+# three trials on run 013's routed database. With the SPEF read from
+# outside, sizing and hold buffers stood at 9,210 at 80 % of that pass.
+set spef $::env(RESULTS_DIR)/5_2_route.spef
+exec env SLOE_EXTRACT_DB=$::env(RESULTS_DIR)/5_2_route.odb SLOE_EXTRACT_SPEF=$spef \
+    $::env(OPENROAD_EXE) -no_init -no_splash -threads $::env(NUM_CORES) \
+    -exit $::env(SLOE_ROOT)/flow/route_extract.tcl >& $::env(LOG_DIR)/5_3_extract.log
+read_spef $spef
 report_repair "routed, extracted"
 
 # ==============================================================================
@@ -96,11 +99,24 @@ source $::env(SLOE_ROOT)/flow/fastroute.tcl
 source $::env(SLOE_ROOT)/flow/route_prepare.tcl
 global_route -start_incremental
 
-# No slew or capacitance repair, and no buffering, cloning or pin swaps for
-# setup. Three of four trials on run 013's routed database in which
-# repair_design buffered nets drove the router's first pass over the changes
-# past 390,000 violations, one of them with the scan-enable nets kept out.
-# Sizing with hold buffers alone converged.
+# The scan-enable nets are kept out of the slew and fanout repair. On run
+# 013's routed database, buffering them drove the router's first pass over
+# the changes to 477,175 violations, and without them it ended at 23,375.
+set kept {}
+foreach inst [$block getInsts] {
+    set iterm [$inst findITerm SCE]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && ![[$iterm getNet] isDoNotTouch]} {
+        [$iterm getNet] setDoNotTouch 1
+        lappend kept [$iterm getNet]
+    }
+}
+puts "route_repair: [llength $kept] scan-enable nets kept"
+repair_design -verbose
+foreach net $kept {
+    $net setDoNotTouch 0
+}
+
+# No buffering, cloning or pin swaps for setup, so the changes stay local
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_buffering \
     -skip_gate_cloning -skip_buffer_removal -skip_pin_swap -match_cell_footprint -verbose
 repair_timing -hold -hold_margin $::env(SLOE_ROUTE_HOLD_MARGIN) -match_cell_footprint -verbose
