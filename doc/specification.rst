@@ -500,8 +500,11 @@ because the kit's fanout limit of 8 applies to clocks too, and the macros'
 clock pins are on the register tree. The tree builder would give the SRAM
 clock pins a tree of their own, so they are taken off ``clk`` while the tree
 is built. Each is then driven by a buffer beside its macro, fed from the
-input net of the nearest leaf buffer of the ungated register tree. The
-``mclk`` tree is a small one in the south-east corner.
+input net of the nearest leaf buffer of the ungated register tree. A clock
+gate that drives more than 32 registers is copied before the tree is built,
+with one copy placed amid each group of at most 32 registers, so that no
+gated branch spans much of the core. The ``mclk`` tree is a small one in the
+south-east corner.
 
 10.4 Spare cells
 ----------------

@@ -91,10 +91,21 @@ Sizing and hold buffers                360         fill-cell hook         459,97
 =====================================  ==========  =====================  ===========================
 
 The first trial rewrote the wires that end on off-grid pins, and every
-other trial removed them, 4,379 nets in all. In the stage, even changes
-like those that routed in a session of their own drive the router's first
-pass past 450,000 violations. The cause has not been
-found, so the repair stays out of the flow.
+other trial removed them, 4,379 nets in all. Two more hook trials then
+found the difference: the hook extracted the routed database in the
+routing session, and the own sessions read a SPEF written elsewhere.
+
+=====================================  ==========  =====================  ===========================
+Hook trial                             Cells       Extraction             First pass of the router
+=====================================  ==========  =====================  ===========================
+Sizing and hold buffers                360         SPEF read from file    9,210 at 80 %
+repair_design, scan enables kept,      570         separate session       7,794 at 80 %
+sizing and hold buffers
+=====================================  ==========  =====================  ===========================
+
+The hook now extracts in a session of its own (``flow/route_extract.tcl``)
+and is in the flow again. Neither trial was run to the end of routing, so
+the final violation count and the repaired timing are not known.
 
 Clock-tree trials
 -----------------
@@ -109,14 +120,28 @@ Tree                                               Insertion     Spread       Ho
 This run                                           2.43-3.32 ns  0.884 ns     1,423         -1.181 ns, 38
 Clock gates grouped within 200 um                  2.17-3.00 ns  0.832 ns     1,366         -1.010 ns, 40
 Gates over 32 registers copied, grouped in 200 um  2.13-2.81 ns  0.672 ns     1,199         -1.103 ns, 15
+The same, SRAM buffers at the common leaf depth    2.13-2.81 ns  0.672 ns     1,227         -1.103 ns, 15
 =================================================  ============  ===========  ============  ===============
 
 Copying each clock gate with more than 32 registers (45 gates, 115
 copies) and placing each copy amid its group took 0.51 ns off the latest
-register. The spread is the registers' alone, and in the last trial one
-SRAM pin was hung 0.39 ns ahead of the registers, which fails the macro
-rule. The latest sinks are then spare flops near the die edge, whose leaf
-buffers are fed over about 770 um.
+register. In that trial one SRAM pin was hung 0.39 ns ahead of the
+registers, on a leaf high in the tree. With the SRAM buffers fed only at
+the common leaf depth, the same tree read::
+
+    FAIL clock_insertion_clk  max 2.805 ns, min 2.133, mean 2.379, limit 2.50 ns
+    FAIL clock_skew_clk       spread 0.672 ns over 11124 sinks, registers alone 0.672 ns, limit 0.35 ns
+    PASS clock_macros_clk     24 macro clock pins at 2.316 to 2.663 ns, within registers 2.133 to 2.805 ns +-0.35
+
+The latest sinks are then spare flops near the die edge, whose leaf
+buffers are fed over about 770 um. A global route of the copied-gate tree
+(the variant with the early SRAM pin) got through the stage's repair.
+Hold repair started from -0.393 ns in place of -1.490 ns and ended at
+-0.045 ns on one endpoint with 17 buffers, and no overflow stopped it. Its
+setup ended at -1.713 ns on 69 endpoints, worst into
+``u_texture.u_cache.lk_park``, against -0.465 ns at the same point of run
+013. The tag-compare paths into ``lk_park`` and ``lk_done`` have not been
+traced to their cause.
 
 Not checked
 -----------

@@ -71,13 +71,17 @@ tree, but it stopped in global routing. Open items, each in
   the global routes only. In run 014 the repair in global routing met hold
   misses of up to 1.5 ns on scan shifts into a late gated branch, and the
   incremental route of its hold buffers overflowed. The repair on the
-  detailed routes (`flow/route_repair.tcl`) is out of the flow, since the
-  router does not converge on its changes when it runs as the stage's hook.
-- the `clk` tree: insertion delay and skew. The gated branch of
-  `u_combiner.g_lane[1].lane_clk` (468 registers over about 1.2 mm) sets the
-  latest arrival, and the tree builder pads the other branches to it.
-  Copying the larger clock gates took 0.51 ns off the latest register in a
-  trial on run 014's placement, not yet routed.
+  detailed routes (`flow/route_repair.tcl`) is back in the flow with its
+  extraction in a session of its own, which took the router's first pass
+  over the changes from over 450,000 violations to under 10,000 in trials.
+  It has not yet run to the end on a routed database.
+- the `clk` tree: insertion delay and skew. The flow now copies the larger
+  clock gates by area, which on run 014's placement gives 2.13 to 2.81 ns
+  and 0.672 ns of skew (2.43 to 3.32 ns and 0.884 ns in run 014) and let a
+  trial global route finish its hold repair. It has not been routed yet.
+- setup into the tag compare (`u_texture.u_cache.lk_park`, `lk_done`),
+  -1.713 ns in the global-route trial against -0.465 ns in run 013, not yet
+  traced.
 - the `rtl` comparison, which passes on run 014's placed netlist but has not
   run on a final netlist of the new synthesis.
 - the kit's density rules, which sign-off leaves unchecked while the layout
