@@ -235,9 +235,30 @@ while 1 {
     incr attempt
 }
 
+# The diodes' incremental route marks congested guides, which the router
+# then refuses (DRT-0352), although the route of the changes above allowed
+# congestion. Such guides are written again without the mark.
+proc clear_congested_guides {block} {
+    set cleared 0
+    foreach net [$block getNets] {
+        foreach guide [$net getGuides] {
+            if {![$guide isCongested]} {
+                continue
+            }
+            set copy [odb::dbGuide_create $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] 0]
+            $copy setIsJumper [$guide isJumper]
+            $copy setIsConnectedToTerm [$guide isConnectedToTerm]
+            odb::dbGuide_destroy $guide
+            incr cleared
+        }
+    }
+    puts "route_repair: congestion mark cleared on $cleared guides"
+}
+
 set rounds 0
 while {[check_antennas] && $rounds < 3} {
     repair_antennas
+    clear_congested_guides $block
     detailed_route -output_drc $::env(REPORTS_DIR)/5_3_repair_drc.rpt -verbose 1
     incr rounds
 }

@@ -104,8 +104,14 @@ sizing and hold buffers
 =====================================  ==========  =====================  ===========================
 
 The hook now extracts in a session of its own (``flow/route_extract.tcl``)
-and is in the flow again. Neither trial was run to the end of routing, so
-the final violation count and the repaired timing are not known.
+and is in the flow again. A third hook trial, the second one above run
+again, routed its changes to 0 violations in four passes (23,954, 2,236,
+1,692, 36, then 0 in the last pass). Its antenna check then found 95 nets,
+and the router refused the guides of the diodes' incremental route as
+congested (DRT-0352). The hook now writes such guides again without the
+mark, and in a fourth trial the first antenna round then routed from 8,156
+to 0 violations. That trial had not ended when this record was written, so
+the repaired timing is not known.
 
 Clock-tree trials
 -----------------

@@ -64,17 +64,20 @@ Run 013 went from a clean checkout to a routed, streamed layout with no
 router or antenna violation and ran the whole sign-off on it. Run 014
 brought the RTL register names through synthesis, so that the `rtl` check
 passes on its placed netlist, and put the SRAM clock pins on the register
-tree, but it stopped in global routing. Open items, each in
-`signoff/pending` with its figure:
+tree, but it stopped in global routing. Run 015 took the copied clock
+gates through the tree and global routing before the session ended
+(`runs/015-copied-gates.rst`). Open items, each in `signoff/pending` with
+its figure:
 
 - setup, hold, slew and capacitance after routing. Run 013 is repaired on
   the global routes only. In run 014 the repair in global routing met hold
   misses of up to 1.5 ns on scan shifts into a late gated branch, and the
   incremental route of its hold buffers overflowed. The repair on the
   detailed routes (`flow/route_repair.tcl`) is back in the flow with its
-  extraction in a session of its own, which took the router's first pass
-  over the changes from over 450,000 violations to under 10,000 in trials.
-  It has not yet run to the end on a routed database.
+  extraction in a session of its own. In a trial on run 013's routed
+  database it then routed its changes to 0 violations, where extraction in
+  the routing session had sent the router past 450,000. No repaired timing
+  has been measured yet.
 - the `clk` tree: insertion delay and skew. The flow now copies the larger
   clock gates by area, which on run 014's placement gives 2.13 to 2.81 ns
   and 0.672 ns of skew (2.43 to 3.32 ns and 0.884 ns in run 014) and let a
