@@ -1,5 +1,5 @@
-015 Copied clock gates, through the tree and global routing
-===========================================================
+015 Copied clock gates, stopped in global routing
+=================================================
 
 ``make signoff`` ran in run 014's clone after it was updated to commit
 8c99255. Synthesis, floorplan and placement are run 014's, since their
@@ -7,8 +7,8 @@ inputs had not changed, and the run started again from the clock tree. It
 copies every clock gate of more than 32 registers by area, groups the gates
 within 200 um, feeds each SRAM clock buffer at the common leaf depth, and
 runs the repair on the detailed routes with its extraction in a session of
-its own. The run was stopped with the session before sign-off, so its
-figures are those of the stages it finished.
+its own. Like run 014 it stopped in global routing, so its figures are
+those of the clock tree and the global-route repair.
 
 Clock tree
 ----------
@@ -46,10 +46,21 @@ That path runs from ``u_texture.u_address_l0.p4_row_set`` through the tag
 compare, and its data takes 7.6 ns at the tree step, where weak gates
 (``sg13g2_xnor2_1``, ``sg13g2_nand4_1``) drive 40 to 58 fF of wire.
 Hold repair started from 917 endpoints at -0.507 ns, against 955 at
--1.490 ns in run 014.
+-1.490 ns in run 014, but it then stalled on a scan shift::
+
+       840 |       0 |     487 |            0 |    +0.5% |  -0.259 |  -1.246 | u_combiner.g_lane[0].color_y[14]$_DFF_P_/SCD
+    [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+After 60 minutes the incremental route of its 487 hold buffers overflowed
+and the stage stopped, as in run 014. A trial global route of the same
+copied gates, with one SRAM pin fed higher in the tree, had ended its hold
+repair at -0.045 ns with 17 buffers, so the outcome turns on a few scan
+shifts between neighbouring gated branches. The stage's hold repair keeps
+adding buffers to the rest of the design while its worst endpoint does not
+move.
 
 Not checked
 -----------
 
 The run did not reach detailed routing, the repair after it, sign-off, the
-layout checks or the gate-level benches before the session ended.
+layout checks or the gate-level benches.

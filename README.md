@@ -64,10 +64,11 @@ Run 013 went from a clean checkout to a routed, streamed layout with no
 router or antenna violation and ran the whole sign-off on it. Run 014
 brought the RTL register names through synthesis, so that the `rtl` check
 passes on its placed netlist, and put the SRAM clock pins on the register
-tree, but it stopped in global routing. Run 015 took the copied clock
-gates through the tree and global routing before the session ended
-(`runs/015-copied-gates.rst`). Open items, each in `signoff/pending` with
-its figure:
+tree, but it stopped in global routing. Run 015 added the copied clock
+gates, which cut the worst hold miss at global route from -1.490 to
+-0.507 ns, but its hold repair stalled at -0.259 ns on a scan shift and the
+route of its 487 buffers overflowed as well (`runs/015-copied-gates.rst`).
+Open items, each in `signoff/pending` with its figure:
 
 - setup, hold, slew and capacitance after routing. Run 013 is repaired on
   the global routes only. In run 014 the repair in global routing met hold
@@ -80,8 +81,9 @@ its figure:
   has been measured yet.
 - the `clk` tree: insertion delay and skew. The flow now copies the larger
   clock gates by area, which on run 014's placement gives 2.13 to 2.81 ns
-  and 0.672 ns of skew (2.43 to 3.32 ns and 0.884 ns in run 014) and let a
-  trial global route finish its hold repair. It has not been routed yet.
+  and 0.672 ns of skew (2.43 to 3.32 ns and 0.884 ns in run 014). The scan
+  shifts between neighbouring gated branches still carry hold misses that
+  the global-route repair cannot close.
 - setup into the tag compare (`u_texture.u_cache.lk_park`, `lk_done`),
   -1.713 ns in the global-route trial against -0.465 ns in run 013, not yet
   traced.
