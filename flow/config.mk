@@ -142,11 +142,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(SLOE_ROOT)/flow/route_prepare.tcl
 export SKIP_INCREMENTAL_REPAIR = 0
 export POST_GLOBAL_ROUTE_TCL   = $(SLOE_ROOT)/flow/supplies.tcl
 
-# Slew and capacitance repair, setup sizing and hold buffers on the detailed
-# routes, ahead of the fill (route_repair.tcl). The hold margin has its own
-# name, since ORFS clears HOLD_SLACK_MARGIN in this stage.
-export PRE_FILLCELL_TCL       = $(SLOE_ROOT)/flow/route_repair.tcl
-export SLOE_ROUTE_HOLD_MARGIN = 0.02
+# No repair runs on the detailed routes. flow/route_repair.tcl routes its
+# changes clean, but on run 013's routed database setup went from -1.648 to
+# -3.220 ns and slew misses from 169 to 277 once its 5,242 rewired nets were
+# extracted again.
+export PRE_FILLCELL_TCL =
 
 # Plain fill only, no decap cells
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -2,10 +2,11 @@
 # route_repair.tcl                      Timing repair on the routed design
 # ==============================================================================
 
-# Runs ahead of the filler cells. Slew and capacitance are repaired first,
-# then setup by sizing and hold by delay buffers, on extracted parasitics.
-# Only new and resized cells are legalized, and the router then rewires the
-# nets whose pins changed.
+# Written as the hook ahead of the filler cells (PRE_FILLCELL_TCL) and kept
+# out of the flow, since the rewired nets cost more setup than the repair
+# gains. Slew and capacitance are repaired first, then setup by sizing and
+# hold by delay buffers, on extracted parasitics. Only new and resized cells
+# are legalized, and the router then rewires the nets whose pins changed.
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 

@@ -109,9 +109,21 @@ again, routed its changes to 0 violations in four passes (23,954, 2,236,
 1,692, 36, then 0 in the last pass). Its antenna check then found 95 nets,
 and the router refused the guides of the diodes' incremental route as
 congested (DRT-0352). The hook now writes such guides again without the
-mark, and in a fourth trial the first antenna round then routed from 8,156
-to 0 violations. That trial had not ended when this record was written, so
-the repaired timing is not known.
+mark, and in a fourth trial the antenna rounds then routed to 0 violations
+and 0 antenna nets (95, 7, 1, 0). Extracted again, the repaired database
+was worse than the routed one it started from:
+
+=======================  ===============  ==============  =====  ===========
+Database                 Setup            Hold            Slew   Capacitance
+=======================  ===============  ==============  =====  ===========
+Run 013, routed          -1.648 ns, 60    -0.092 ns, 13   169    34
+Repaired, rerouted       -3.220 ns, 269   +0.005 ns, 0    277    79
+=======================  ===============  ==============  =====  ===========
+
+Before the reroute the repair had estimated -0.702 ns on 16 endpoints. The
+5,242 nets that were routed again, 4,379 of them only because their wires
+end on off-grid pins, cost far more than the repair gained, so the hook is
+out of the flow once more. Which nets lost the time has not been traced.
 
 Clock-tree trials
 -----------------

@@ -6,8 +6,8 @@
 inputs had not changed, and the run started again from the clock tree. It
 copies every clock gate of more than 32 registers by area, groups the gates
 within 200 um, feeds each SRAM clock buffer at the common leaf depth, and
-runs the repair on the detailed routes with its extraction in a session of
-its own. Like run 014 it stopped in global routing, so its figures are
+would run the repair on the detailed routes with its extraction in a session
+of its own. Like run 014 it stopped in global routing, so its figures are
 those of the clock tree and the global-route repair.
 
 Clock tree

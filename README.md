@@ -74,11 +74,10 @@ Open items, each in `signoff/pending` with its figure:
   the global routes only. In run 014 the repair in global routing met hold
   misses of up to 1.5 ns on scan shifts into a late gated branch, and the
   incremental route of its hold buffers overflowed. The repair on the
-  detailed routes (`flow/route_repair.tcl`) is back in the flow with its
-  extraction in a session of its own. In a trial on run 013's routed
-  database it then routed its changes to 0 violations, where extraction in
-  the routing session had sent the router past 450,000. No repaired timing
-  has been measured yet.
+  detailed routes (`flow/route_repair.tcl`) now routes clean with its
+  extraction in a session of its own, but on run 013's routed database its
+  5,242 rewired nets took setup from -1.648 to -3.220 ns, so it stays out
+  of the flow.
 - the `clk` tree: insertion delay and skew. The flow now copies the larger
   clock gates by area, which on run 014's placement gives 2.13 to 2.81 ns
   and 0.672 ns of skew (2.43 to 3.32 ns and 0.884 ns in run 014). The scan
