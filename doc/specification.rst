@@ -421,9 +421,13 @@ netlist carry the same gates. The gated groups are:
 All flops are scan flops. The RTL declares the scan ports and ties
 ``scan_out`` low, and the flow replaces the flops and stitches eight chains by
 placement. Chains 0 to 6 hold the ``clk`` flops and chain 7 the ``mclk`` flops,
-so no chain mixes clocks and no lockup latch is needed. No chain ends on the
-first flop of a synchronizer. The spare flops are on core chains from the
-start.
+so no chain mixes clocks and no lockup latch is needed. Within a chain the
+flops of one clock gate are stitched together, so that a shift crosses from
+one branch of the clock tree to another only where a branch's flops end: on
+run 014's placement, 284 crossings over the seven core chains against 3,976
+when the chains followed location alone, for 461 instead of 250 mm of chain
+wire. No chain ends on the first flop of a synchronizer. The spare flops are
+on core chains from the start.
 
 10 Floorplan
 ============

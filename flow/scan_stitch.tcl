@@ -1,5 +1,5 @@
 # ==============================================================================
-# scan_stitch.tcl                       Scan chains stitched by location
+# scan_stitch.tcl                       Scan chains stitched by clock branch
 # ==============================================================================
 
 source $::env(SLOE_ROOT)/flow/bands.tcl
@@ -68,14 +68,42 @@ proc sloe::slab_order {insts} {
     return [concat [serpentine $west 1] [serpentine $east 0]]
 }
 
+# Flip-flops on one gated clock stay together, so that a shift crosses from
+# one clock branch to another only where its branch ends. Runs 014 and 015
+# stitched by location alone; the shifts between neighbouring branches then
+# met hold misses of up to 1.5 ns that the repair on the global routes could
+# not close. The branches follow the slab's own order, each by the mean rank
+# of its flip-flops, and each branch climbs and comes down in turn.
+proc sloe::branch_order {insts} {
+    set rank 0
+    set ranks [dict create]
+    set members [dict create]
+    foreach inst [slab_order $insts] {
+        set net [[$inst findITerm CLK] getNet]
+        set key [expr {$net eq "NULL" ? "" : [$net getName]}]
+        dict lappend ranks $key $rank
+        dict lappend members $key $inst
+        incr rank
+    }
+    set keyed {}
+    dict for {key list} $ranks {
+        lappend keyed [list [expr {double([tcl::mathop::+ {*}$list]) / [llength $list]}] $key]
+    }
+    set order {}
+    foreach item [lsort -real -index 0 $keyed] {
+        lappend order {*}[slab_order [dict get $members [lindex $item 1]]]
+    }
+    return $order
+}
+
 set chains {}
 set core_flops [lsort -real -index 0 [lmap inst [dict get $domains clk] {list [lindex [sloe::centre $inst] 0] $inst}]]
 set per_chain [expr {int(ceil(double([llength $core_flops]) / $sloe::core_chains))}]
 for {set chain 0} {$chain < $sloe::core_chains} {incr chain} {
     set slab [lrange $core_flops [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
-    lappend chains [sloe::slab_order [lmap item $slab {lindex $item 1}]]
+    lappend chains [sloe::branch_order [lmap item $slab {lindex $item 1}]]
 }
-lappend chains [sloe::slab_order [dict get $domains mclk]]
+lappend chains [sloe::branch_order [dict get $domains mclk]]
 
 # Move each first stage ahead of its second stage.
 dict for {first next} $first_stages {
@@ -176,8 +204,17 @@ foreach chain $chains {
 
     set head [lindex $chain 0]
     set tail [lindex $chain end]
-    puts [format "scan: chain %d on %-4s %5d flip-flops, from %s to %s" $index \
-        [dict get $flops $head] [llength $chain] [$head getName] [$tail getName]]
+    set crossings 0
+    set last ""
+    foreach inst $chain {
+        set net [[[$inst findITerm CLK] getNet] getName]
+        if {$last ne "" && $net ne $last} {
+            incr crossings
+        }
+        set last $net
+    }
+    puts [format "scan: chain %d on %-4s %5d flip-flops, %3d clock branch crossings, from %s to %s" $index \
+        [dict get $flops $head] [llength $chain] $crossings [$head getName] [$tail getName]]
     if {[dict exists $first_stages $tail]} {
         error "scan: chain $index ends on synchronizer stage [$tail getName]"
     }
