@@ -14,6 +14,25 @@ namespace eval sloe {
     }
 }
 
+# The flip-flops stay free for the resizer, which may give one the next
+# drive strength when its scan output runs far. The slot beside it is kept
+# for the widest strength, since the next cell is fixed.
+proc sloe::reserved_width {master} {
+    set width [$master getWidth]
+    if {![string match sg13g2_sdf* [$master getName]]} {
+        return $width
+    }
+    set family [regsub {_[0-9]+$} [$master getName] ""]
+    foreach lib [[ord::get_db] getLibs] {
+        foreach other [$lib getMasters] {
+            if {[regexp "^${family}_\[0-9\]+\$" [$other getName]]} {
+                set width [expr {max($width, [$other getWidth])}]
+            }
+        }
+    }
+    return $width
+}
+
 set block [ord::get_db_block]
 set core  [$block getCoreArea]
 set core_x0 [sloe::microns [$core xMin]]
@@ -72,7 +91,7 @@ proc sloe::cluster_width {} {
     foreach cells $spare_rows {
         set width 0.0
         foreach {suffix master} $cells {
-            set width [expr {$width + [lindex [master_size $master] 0]}]
+            set width [expr {$width + [microns [reserved_width [[ord::get_db] findMaster $master]]]}]
         }
         set widest [expr {max($widest, $width)}]
     }
@@ -163,7 +182,7 @@ foreach line_y $lines {
                 $inst setOrient [$row getOrient]
                 $inst setLocation [sloe::dbu $x] [sloe::dbu $row_y]
                 $inst setPlacementStatus FIRM
-                set x [expr {$x + [sloe::microns [$master getWidth]]}]
+                set x [expr {$x + [sloe::microns [sloe::reserved_width $master]]}]
                 set area [expr {$area + [sloe::microns [$master getWidth]] * [sloe::microns [$master getHeight]]}]
 
                 dict for {pin net} $supplies {
