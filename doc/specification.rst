@@ -514,10 +514,11 @@ south-east corner.
 ----------------
 
 Spare cells are placed in about 260 clusters along the band edges, at a pitch
-of 110 um or less. A cluster holds one each of NAND2, NOR2, inverter,
-multiplexer, XOR2, AOI21, OAI21, tie-high, tie-low and scan flop. Combinational
+of 110 um or less. A cluster holds two scan flops and one each of NAND2, NOR2,
+inverter, multiplexer, XOR2, AOI21, OAI21, tie-high and tie-low. Combinational
 spares have their inputs tied and are kept through all steps of the flow. The
-spare flops are on a ``clk`` leaf and a core scan chain. Spare cells take at
+spare flops are on a ``clk`` leaf and a core scan chain. The flow may give a
+spare flop the next drive strength, so its slot is as wide as the widest. Spare cells take at
 least 3 % of the cell area, and every point of the core, including points over
 macros, lies within 150 um of each spare type.
 
