@@ -44,7 +44,7 @@ signoff-early: flow-place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb --out $(SIGNOFF_OUT)/early
 
 # The sign-off run, then the project's layout checks and gate-level benches
-signoff: flow-final flow-settings
+signoff: flow-final flow-fill flow-settings
 	FLOW_VARIANT=$(FLOW_VARIANT) bash scripts/signoff.sh
 
 distclean:

@@ -522,6 +522,33 @@ spare flop the next drive strength, so its slot is as wide as the widest. Spare 
 least 3 % of the cell area, and every point of the core, including points over
 macros, lies within 150 um of each spare type.
 
+10.5 Fill
+---------
+
+The rows are filled with plain fill cells, without decap cells. The
+streamed layout then takes density fill in its top cell, on the kit's filler
+datatypes, for Activ, GatPoly, Metal1 to Metal5, TopMetal1 and TopMetal2. The
+fill keeps 5 um from the macros, whose inside it cannot see, 2 um from the
+die edge and the kit's fill spacing from every drawn shape, and front-end
+fill stays off the cell outlines. The database carries no fill, so the
+router's checks see the design alone, and the sign-off DRC includes the
+kit's density rules. The following table gives the densities over the die
+of run 016.
+
+==========  ============  ==========
+Layer       Before fill   After fill
+==========  ============  ==========
+Activ       31.9 %        35.7 %
+GatPoly     19.6 %        20.4 %
+Metal1      26.1 %        46.2 %
+Metal2      17.2 %        38.4 %
+Metal3      23.0 %        40.2 %
+Metal4      16.9 %        50.2 %
+Metal5      13.7 %        39.9 %
+TopMetal1   6.4 %         35.5 %
+TopMetal2   6.7 %         28.9 %
+==========  ============  ==========
+
 11 Size
 =======
 

@@ -9,6 +9,8 @@ FLOW_HOME    ?= /opt/orfs/flow
 FLOW_WORK    ?= $(SLOE_ROOT)/build/flow
 FLOW_VARIANT ?= base
 FLOW_CORES   ?= 10
+FLOW_FILL    ?= 4
+PYTHON_EXE   ?= python3
 FLOW_CONFIG   = $(SLOE_ROOT)/flow/config.mk
 
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/sloe_pxp/$(FLOW_VARIANT)
@@ -58,12 +60,13 @@ $(eval $(call flow_stamp,grt,Routing,$(FLOW_RESULTS)/4_cts.odb,$(addprefix $(SLO
 $(eval $(call flow_stamp,route,Routing,$(FLOW_RESULTS)/5_1_grt.odb,))
 $(eval $(call flow_stamp,repair,Routing,$(FLOW_RESULTS)/5_2_route.odb,$(addprefix $(SLOE_ROOT)/flow/,route_repair.tcl route_extract.tcl fastroute.tcl route_prepare.tcl supplies.tcl)))
 $(eval $(call flow_stamp,final,Routing,$(FLOW_RESULTS)/5_route.odb,))
+$(eval $(call flow_stamp,fill,Metal fill,$(FLOW_RESULTS)/6_final.gds,$(SLOE_ROOT)/flow/metal_fill.py))
 
 # ==============================================================================
 # Stages
 # ==============================================================================
 
-.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-grt flow-route flow-repair flow-final FORCE
+.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-grt flow-route flow-repair flow-final flow-fill FORCE
 flow-synth:     $(FLOW_RESULTS)/1_synth.odb
 flow-floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 flow-place:     $(FLOW_RESULTS)/3_place.odb
@@ -72,6 +75,7 @@ flow-grt:       $(FLOW_RESULTS)/5_1_grt.odb
 flow-route:     $(FLOW_RESULTS)/5_2_route.odb
 flow-repair:    $(FLOW_RESULTS)/5_route.odb
 flow-final:     $(FLOW_RESULTS)/6_final.odb
+flow-fill:      $(FLOW_RESULTS)/6_final_filled.gds
 
 $(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_STAMPS)/yosys.sum
 	@mkdir -p $(FLOW_WORK)
@@ -101,6 +105,13 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/repair.sum
 
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_STAMPS)/final.sum
 	$(FLOW_ORFS) do-finish do-gds
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
+
+# The fill goes into the streamed layout alone, in its top cell.
+$(FLOW_RESULTS)/6_final_filled.gds: $(FLOW_STAMPS)/fill.sum
+	$(PYTHON_EXE) $(SLOE_ROOT)/flow/metal_fill.py --threads $(FLOW_FILL) $(FLOW_RESULTS)/6_final.gds $@ \
+	    >$(FLOW_WORK)/logs/ihp-sg13g2/sloe_pxp/$(FLOW_VARIANT)/6_fill.log
 
 # ==============================================================================
 # Settings, reports and pictures

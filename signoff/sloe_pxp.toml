@@ -13,7 +13,11 @@ variant = "base"
 [files]
 synth = "build/flow/results/ihp-sg13g2/sloe_pxp/$variant/1_2_yosys.v"
 odb   = "build/flow/results/ihp-sg13g2/sloe_pxp/$variant/6_final.odb"
-gds   = "build/flow/results/ihp-sg13g2/sloe_pxp/$variant/6_final.gds"
+gds   = "build/flow/results/ihp-sg13g2/sloe_pxp/$variant/6_final_filled.gds"
+
+# The streamed layout carries density fill (flow/metal_fill.py)
+[decks]
+density = true
 
 # ----------------------------------------------------------------------------
 # Modes
