@@ -14,3 +14,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 013-clean-checkout,6_final,-1.953,-79.4,-0.080,0,0,1703068,clean clone of 80ed30e; repair on global routes; whole sign-off
 014-global-route-stop,4_cts,-1.181,-34.6,0.050,,,,clean clone of d9969c6 to 3b6de74; RTL names kept; SRAM clock pins on the register tree; stopped in global routing (GRT-0232)
 015-copied-gates,4_cts,-1.103,-17.6,0.050,,,,run 014 clone at 8c99255; clock gates copied by area; stopped in global routing (GRT-0232)
+016-branch-chains,6_final,-3.020,-60.8,-0.105,0,0,1702981,clean clone of d7c643b updated to b531864; scan chains by clock branch; whole sign-off
