@@ -252,9 +252,12 @@ TopMetal2   28.91 %     25 to 70 %
 
 Activ has the least room, 0.75 % over its minimum, and TopMetal2 3.9 %.
 
+``signoff run --only lvs`` on the filled layout passed as well::
+
+    PASS  lvs          11 of 11 items passed, 640 s
+
 Not checked
 -----------
 
-LVS was not run again on the filled layout of this run. On run 013's
-layout with the same fill it passed 11 of 11. No repair ran after detailed
-routing.
+No full ``make signoff`` has yet run with the fill in it, and no repair
+ran after detailed routing.
