@@ -84,7 +84,8 @@ with its figure:
 
 Run 016's own `make signoff` came before the density fill. The fill was
 run on its streamed layout afterwards, and sign-off's `drc` with the kit's
-density rules passed on the result, as did `lvs`; `make signoff` now includes both.
+density rules passed on the result, as did `lvs`. `make signoff` now
+includes the fill and the density rules.
 
 ## Use
 
