@@ -74,9 +74,12 @@ with its figure:
   3.020 ns, and four of the five worst paths end in the tag compare's
   lookup result. The fifth, at -2.638 ns, passes the worst slew miss. The
   tag-compare path is traced to one-load nets of one-size gates on long wires in a
-  spread-out compare cone, which the resizer does not buffer. Buffering
-  them took the path from -1.779 to -0.612 ns in a trial on a global-route
-  database, not yet in the flow. No repair runs after detailed routing.
+  spread-out compare cone, which the resizer does not buffer. The
+  placement hook now buffers such nets on failing paths. From run 016's
+  placement that took the lookup result from -1.552 to -0.025 ns at global
+  route and the stage's setup from -1.552 to -1.349 ns, now limited by a
+  texture-address path with 1.81 ns of clock skew against it. That trial
+  was not routed in detail. No repair runs after detailed routing.
 - the `clk` tree: 1.92 to 3.32 ns and 1.398 ns of skew after routing. The
   gated branches are each balanced within themselves but not against each
   other once routed, and the clock pins of one lane 1 branch exceed the
