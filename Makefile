@@ -18,7 +18,7 @@ help:
 	@echo "make model           protocol models (rumur)"
 	@echo "make flow-synth ... flow-final   implementation stages"
 	@echo "make flow-eco        repair rounds on the routed design"
-	@echo "make signoff         every level from a clean checkout to GDS, then sign-off"
+	@echo "make signoff         A and B from a clean checkout to GDS, both sign-offs, checks and views"
 	@echo "make handoff         views of FLOW_VARIANT's routed results, read back"
 	@echo "make xor-base        base layers of XOR_B against XOR_A; xor-cases its bad inputs"
 

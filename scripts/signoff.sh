@@ -1,7 +1,14 @@
 #!/usr/bin/env bash
 # ==============================================================================
-# signoff.sh                            Sign-off run and the project's checks
+# signoff.sh                 Sign-off of both steppings, checks and hand-off
 # ==============================================================================
+
+# FLOW_VARIANT names A's routed result (the last repair round). The B
+# stepping is cut from it by the metal ECOs of eco/, then both steppings are
+# signed off, checked and handed off. Every step runs, whatever an earlier
+# one gave, and the script fails if any step failed. Steps that share no
+# files run side by side: B's layout beside A's sign-off, then B's sign-off
+# beside A's checks and views.
 
 set -uo pipefail
 
@@ -9,40 +16,84 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
 variant=${FLOW_VARIANT:-base}
+stepping_b=${ECO_VARIANT:-b}
+cores=${FLOW_CORES:-4}
+jobs=${SIGNOFF_JOBS:-6}
 results=build/flow/results/ihp-sg13g2/sloe_pxp/$variant
-logs=build/signoff/$variant
+results_b=build/flow/results/ihp-sg13g2/sloe_pxp/$stepping_b
+logs=build/signoff/steps_$variant
 mkdir -p "$logs"
 
-failures=0
-step() {
+steps=()
+# start NAME COMMAND...: one step in the background, its log in $logs
+start() {
     local name=$1
     shift
-    echo "== $name"
-    if "$@" >"$logs/$name.log" 2>&1; then
-        tail -3 "$logs/$name.log"
-    else
-        tail -30 "$logs/$name.log"
-        echo "signoff: FAIL $name, see $logs/$name.log"
-        failures=$((failures + 1))
-    fi
+    echo "== $name started $(date -u +%H:%M:%S)"
+    ( "$@" >"$logs/$name.log" 2>&1; echo $? >"$logs/$name.status" ) &
+    steps+=("$name")
 }
 
+# finish: wait for the started steps and print each one's verdict
+failures=0
+finish() {
+    wait
+    local name status
+    for name in "${steps[@]}"; do
+        status=$(cat "$logs/$name.status" 2>/dev/null || echo missing)
+        if [ "$status" = 0 ]; then
+            echo "== $name passed"
+            tail -3 "$logs/$name.log"
+        else
+            echo "== $name FAILED (status $status)"
+            tail -30 "$logs/$name.log"
+            echo "signoff: FAIL $name, see $logs/$name.log"
+            failures=$((failures + 1))
+        fi
+    done
+    steps=()
+}
+
+total=0
+count() { total=$((total + ${#steps[@]})); }
+
 # ==============================================================================
-# Sign-off
+# A's sign-off, and B's layout from A's routed database
 # ==============================================================================
 
-# The command empties its output folder, so it gets one of its own.
-step signoff signoff run signoff/sloe_pxp.toml -D variant="$variant" -j "${SIGNOFF_JOBS:-12}" --record --out "build/signoff/full_$variant"
+# The command empties its output folder, so each run gets one of its own.
+start signoff_a signoff run signoff/sloe_pxp.toml -D variant="$variant" -j "$jobs" --record \
+    --out "build/signoff/full_$variant"
+start layout_b make --no-print-directory flow-b ECO_FROM="$variant" ECO_VARIANT="$stepping_b" ECO_CORES="$cores"
+count
+finish
 
 # ==============================================================================
-# Project checks
+# B's sign-off, the project's checks of both, and A's views
 # ==============================================================================
 
-step layout env FLOW_VARIANT="$variant" bash scripts/check_layout.sh "$results/6_final.odb"
-step gate make --no-print-directory gate GATE_DB="$results/6_final.odb" GATE_DIR="build/gate/$variant"
+start signoff_b signoff run signoff/sloe_pxp_b.toml -D variant="$stepping_b" -D a="$variant" -j "$jobs" --record \
+    --out "build/signoff/full_$stepping_b"
+start layout_a env FLOW_VARIANT="$variant" bash scripts/check_layout.sh "$results/6_final.odb"
+start gate_a make --no-print-directory gate GATE_DB="$results/6_final.odb" GATE_DIR="build/gate/$variant" \
+    GATE_STEPPING=a
+start gate_b make --no-print-directory gate GATE_DB="$results_b/6_final.odb" GATE_DIR="build/gate/$stepping_b" \
+    GATE_STEPPING=b
+start xor_base make --no-print-directory check-b ECO_FROM="$variant" ECO_VARIANT="$stepping_b"
+start handoff_a make --no-print-directory handoff FLOW_VARIANT="$variant"
+count
+finish
+
+# ==============================================================================
+# B's views
+# ==============================================================================
+
+start handoff_b make --no-print-directory handoff FLOW_VARIANT="$stepping_b"
+count
+finish
 
 if [ "$failures" -gt 0 ]; then
-    echo "signoff: FAIL, $failures of 3 steps failed"
+    echo "signoff: FAIL, $failures of $total steps failed"
     exit 1
 fi
-echo "signoff: PASS"
+echo "signoff: PASS, $total of $total steps"
