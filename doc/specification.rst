@@ -688,9 +688,15 @@ cluster's tie-high to the core reset of ``LINK_ERROR``. Only three nets of that
 reset tree are below the fanout limit, all over 600 um from the cluster, and a
 direct tap put its long wire on the branch of the ``g_init[3]`` registers,
 whose recovery slack fell from +0.112 to -0.009 ns. The tap is therefore
-buffered by a spare xor2 within 60 um of the reset net, with its other input
-on its tie-low. ``u_round_tie`` and ``u_range_status_tie`` stay in place with
-no load.
+buffered by a spare xor2, with its other input on its tie-low, so that the
+reset net gains only the xor2's input pin and the stub of wire to it. Of
+every free xor2 within 400 um of the spare flop (about 150 fF of wire with
+detours, half the xor2_1's limit) and every net of the reset tree with room
+for a load, the pair nearest each other is taken. On run 016's database the
+xor2 nearest the flop was taken instead, 47 um from the net, and the
+shift-mode recovery of that branch fell from +0.029 to -0.002 ns; on run
+018's database the rule above finds a pair 12.6 um apart. ``u_round_tie`` and
+``u_range_status_tie`` stay in place with no load.
 
 Each script then removes the wires of the nets it changed, routes them again
 with an incremental global route and the detailed router, and checks antennas.

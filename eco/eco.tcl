@@ -107,20 +107,17 @@ proc eco::loads {net} {
     return $count
 }
 
-# The net of the signal's buffer tree, below the kit's fanout limit of 8,
-# whose driver lies nearest the new load. A load added to a full net would
-# break the limit, so a buffered copy of the signal takes it.
-proc eco::tap {net inst} {
+# The nets of the signal's buffer tree that are below the kit's fanout limit
+# of 8 and have a driver. A load added to a full net would break the limit,
+# so a new load takes one of these.
+proc eco::room_nets {net} {
     variable fanout
-    set best NULL
+    set room {}
     set nets [list [root $net]]
     while {[llength $nets]} {
         set nets [lassign $nets candidate]
-        set driver [driver $candidate]
-        if {[loads $candidate] < $fanout && $driver ne "NULL"
-            && ($best eq "NULL" || [distance $driver $inst] < $best_distance)} {
-            set best $candidate
-            set best_distance [distance $driver $inst]
+        if {[loads $candidate] < $fanout && [driver $candidate] ne "NULL"} {
+            lappend room $candidate
         }
         foreach iterm [$candidate getITerms] {
             set load [$iterm getInst]
@@ -129,8 +126,21 @@ proc eco::tap {net inst} {
             }
         }
     }
-    if {$best eq "NULL"} {
+    if {![llength $room]} {
         error "eco: no net of [$net getName]'s buffer tree has room for another load"
+    }
+    return $room
+}
+
+# Of those nets, the one whose driver lies nearest the new load
+proc eco::tap {net inst} {
+    set best NULL
+    foreach candidate [room_nets $net] {
+        set near [distance [driver $candidate] $inst]
+        if {$best eq "NULL" || $near < $best_distance} {
+            set best $candidate
+            set best_distance $near
+        }
     }
     if {$best ne $net} {
         puts "eco: [[$inst getMaster] getName] [$inst getName] takes [$net getName] from [$best getName]"

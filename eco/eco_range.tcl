@@ -200,30 +200,40 @@ eco::connect $spare_flop D $next
 # fanout limit, all over 600 um from the cluster. Tapped directly, the long
 # wire cost the g_init[3] registers below that net 0.12 ns of recovery
 # (-0.009 ns at the slow corner, against +0.112 ns in A). The tap is buffered
-# instead by a spare xor2, with its other input on its tie-low: of the free
-# xor2s within 60 um of a pin of the net, the one nearest the flop.
-set reset [eco::tap [eco::pin_net $link_error RESET_B] $spare_flop]
-set reset_pins [lmap iterm [$reset getITerms] {$iterm getInst}]
+# instead by a spare xor2, with its other input on its tie-low. The xor2's
+# input pin and its stub of wire are then all the load that the reset net
+# gains. With the xor2 nearest the flop, 47 um from the net, the shift-mode
+# recovery of the same registers still fell from +0.029 to -0.002 ns on run
+# 016's database, so the stub is kept as short as the spares allow: of every
+# free xor2 and every net of the tree with room, the pair nearest each other
+# is taken. The long wire is left to the xor2's output, which only the spare
+# flop loads. That wire is kept within 400 um of Manhattan distance, about
+# 150 fF with detours at the layers' 0.21 fF/um, half the xor2_1's limit of
+# 300 fF.
+set reach 400.0
 set best ""
-dict for {prefix cells} [eco::clusters] {
-    if {![dict exists $cells xor2] || [free_cluster $cells {xor2} 0] eq "NULL"} {
-        continue
-    }
-    set xor2 [dict get $cells xor2]
-    set near [tcl::mathfunc::min {*}[lmap pin $reset_pins {eco::distance $xor2 $pin}]]
-    if {$near <= 60.0 && ($best eq "" || [eco::distance $xor2 $spare_flop] < [lindex $best 2])} {
-        set best [list $prefix $near [eco::distance $xor2 $spare_flop]]
+foreach net [eco::room_nets [eco::pin_net $link_error RESET_B]] {
+    set pins [lmap iterm [$net getITerms] {$iterm getInst}]
+    dict for {prefix cells} [eco::clusters] {
+        if {![dict exists $cells xor2] || [free_cluster $cells {xor2} 0] eq "NULL"
+            || [eco::distance [dict get $cells xor2] $spare_flop] > $reach} {
+            continue
+        }
+        set near [tcl::mathfunc::min {*}[lmap pin $pins {eco::distance [dict get $cells xor2] $pin}]]
+        if {$best eq "" || $near < [lindex $best 2]} {
+            set best [list $net $prefix $near]
+        }
     }
 }
 if {$best eq ""} {
-    error "eco_range: no free xor2 within 60 um of [$reset getName]"
+    error "eco_range: no free xor2 within $reach um of [$spare_flop getName] for the reset of [$link_error getName]"
 }
-lassign $best reset_prefix reset_distance
+lassign $best reset reset_prefix reset_distance
 set reset_cells [dict get [eco::clusters] $reset_prefix]
 set xor2 [dict get $reset_cells xor2]
 set reset_tie [dict get $reset_cells tielo]
-puts [format "eco_range: reset from %s through %s, %.1f um from the net" \
-    [$reset getName] [$xor2 getName] $reset_distance]
+puts [format "eco_range: reset from %s through %s, %.1f um from the net, %.1f um from the flop" \
+    [$reset getName] [$xor2 getName] $reset_distance [eco::distance $xor2 $spare_flop]]
 
 set reset_copy [eco::new_net u_config.range_eco_reset_n]
 eco::connect $xor2 A $reset
