@@ -337,17 +337,66 @@ proc eco::reroute {change} {
     }
 }
 
-# The database is written before the antenna verdict, so that a failure can
-# be looked at.
+# Nets with a VIOLATED line in a check_antennas report
+proc eco::antenna_nets {report} {
+    set nets {}
+    set net ""
+    set channel [open $report]
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^Net: (\S+)} $line -> name]} {
+            set net $name
+        } elseif {[string match *VIOLATED* $line] && $net ne "" && $net ni $nets} {
+            lappend nets $net
+        }
+    }
+    close $channel
+    return $nets
+}
+
+# The database is written before each antenna verdict, so that a failure can
+# be looked at. The detailed router also reroutes neighbours of the changed
+# nets: on run 019's database it gave an untouched net of A, p4_rgb565, a
+# Metal3 run of 283.9 times its gate area, against the limit of 200. A net
+# over the rules loses its wires and is routed again, which cleared that net
+# in one pass. No diode is added, since it would be a new cell.
 proc eco::check_antennas {change} {
     if {![routing]} {
         return
     }
-    set violations [::check_antennas -report_file $::env(ECO_REPORTS)/eco_${change}_antennas.log]
-    if {$violations > 0} {
-        error "eco: $change leaves $violations nets over the antenna rules"
+    set passes 3
+    for {set pass 1} {$pass <= $passes} {incr pass} {
+        set report $::env(ECO_REPORTS)/eco_${change}_antennas_$pass.log
+        set violations [::check_antennas -report_file $report]
+        if {$violations == 0} {
+            puts "eco: $change leaves no antenna violation"
+            return
+        }
+        set nets [antenna_nets $report]
+        if {[llength $nets] != $violations} {
+            error "eco: $change, $violations nets over the antenna rules, [llength $nets] of them read from $report"
+        }
+        if {$pass == $passes} {
+            error "eco: $change leaves $violations nets over the antenna rules after [expr {$passes - 1}] reroutes: $nets"
+        }
+        puts "eco: $change, pass $pass, rerouting the nets over the antenna rules: [join $nets { }]"
+        global_route -start_incremental
+        foreach name $nets {
+            set net [[ord::get_db_block] findNet $name]
+            if {$net eq "NULL"} {
+                error "eco: no net $name"
+            }
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        global_route -end_incremental
+        detailed_route -output_drc $::env(ECO_REPORTS)/eco_${change}_antennas_drc_$pass.rpt \
+            -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+        if {![design_is_routed]} {
+            error "eco: the design has unrouted nets"
+        }
+        eco::write
     }
-    puts "eco: $change leaves no antenna violation"
 }
 
 proc eco::write {} {
