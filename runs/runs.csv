@@ -19,3 +19,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 016-route-eco-4,6_final,-1.285,-10.5,-0.026,,0,,repair round with input guides for nets that detour; round's own figures on sign-off's extraction
 017-slab-clock,5_1_grt,,,,,,,clean clone of 0e52ec7; clock gates by slab between macro rows; stopped by hand in global routing for run 018 (trials in 017-clock-trials)
 018-timing-driven,6_final,0.168,0.0,-0.028,0,0,1738168,clean clone of 86e2610; timing-driven placement; calibrated layer values; sign-off run again after an out-of-memory stop
+019-trim-and-eco,6_final,,,,0,0,1795244,clean clone of 72c0556 updated to 0c416c9; trim of early leaves; one repair round; setup and hold met in sign-off (slack figures lost with the build); range ECO failed its antenna check
