@@ -188,8 +188,9 @@ model that covers it.
        branch's first buffer, SRAM clock buffers fed from their own slab, clock
        nets above the leaves on Metal4 and Metal5, copies of at most 16
        registers, and a trim of early leaves with delay cells.
-     - Runs 017 (trials) and 018: routed skew 0.591 ns in run 018, 0.228 ns at
-       global route with the trim; insertion still above 2.5 ns, open
+     - Runs 017 (trials), 018 and 019: routed skew 0.591 ns in run 018 and
+       0.398 ns with the trim in run 019, whose latest sink is at 2.603 ns;
+       skew and insertion still above 0.35 and 2.5 ns, open
    * - F3
      - The flow's estimate after global routing read setup 1.5 ns kinder than
        sign-off (run 016), so each repair before routing aimed short.
@@ -219,8 +220,19 @@ model that covers it.
      - Serious
      - A scripted ECO stage on the routed database that reads sign-off's
        parasitics and changes only the failing paths' cells and nets.
-     - ``runs/016-route-eco.rst`` (-3.020 to -1.285 ns on run 016); not yet run
-       in a whole ``make signoff``
+     - ``runs/016-route-eco.rst`` (-3.020 to -1.285 ns on run 016); run 019's
+       ``make signoff``, whose one round sized up the driver of its only
+       capacitance miss and left sign-off's setup, hold and slew met
+   * - F9
+     - Found on run 019's range ECO: the detailed router moved an untouched
+       net of A (``u_texture.p4_rgb565``), whose Metal3 run then had 283.9
+       times its gate area against the limit of 200, and the ECO failed its
+       antenna check.
+     - Serious
+     - The ECO destroys the wires of every net that its antenna check names
+       and routes them again, in up to two passes, with no new cell.
+     - A copy of run 019's database: 0 antenna and 0 routing violations after
+       one pass. No whole B build has run with it yet
    * - F7
      - The specification derived a 2,688.48 x 1,682.10 um outline from the
        first synthesis, while the flow builds 2,774.40 x 1,735.02 um.

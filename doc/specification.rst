@@ -700,7 +700,12 @@ shift-mode recovery of that branch fell from +0.029 to -0.002 ns; on run
 
 Each script then removes the wires of the nets it changed, routes them again
 with an incremental global route and the detailed router, and checks antennas.
-No antenna repair runs, because a diode would be a new cell.
+No diode is added, because it would be a new cell. The detailed router also
+moves wires of neighbouring nets: on run 019's database it gave an untouched
+net of A a Metal3 run of 283.9 times its gate area, against the limit of 200.
+A net that the antenna check names therefore loses its wires and is routed
+again, in up to two passes, and the script fails if a net is still over the
+rules after them or if its report names fewer nets than it counts.
 
 13.2 Build and checks
 ---------------------
