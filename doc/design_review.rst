@@ -223,16 +223,6 @@ model that covers it.
      - ``runs/016-route-eco.rst`` (-3.020 to -1.285 ns on run 016); run 019's
        ``make signoff``, whose one round sized up the driver of its only
        capacitance miss and left sign-off's setup, hold and slew met
-   * - F9
-     - Found on run 019's range ECO: the detailed router moved an untouched
-       net of A (``u_texture.p4_rgb565``), whose Metal3 run then had 283.9
-       times its gate area against the limit of 200, and the ECO failed its
-       antenna check.
-     - Serious
-     - The ECO destroys the wires of every net that its antenna check names
-       and routes them again, in up to two passes, with no new cell.
-     - A copy of run 019's database: 0 antenna and 0 routing violations after
-       one pass. No whole B build has run with it yet
    * - F7
      - The specification derived a 2,688.48 x 1,682.10 um outline from the
        first synthesis, while the flow builds 2,774.40 x 1,735.02 um.
@@ -245,3 +235,13 @@ model that covers it.
      - Minor
      - CI stops the flow at global placement.
      - CI rehearsal in a clean clone with an empty HOME
+   * - F9
+     - Found on run 019's range ECO: the detailed router moved an untouched
+       net of A (``u_texture.p4_rgb565``), whose Metal3 run then had 283.9
+       times its gate area against the limit of 200, and the ECO failed its
+       antenna check.
+     - Serious
+     - The ECO destroys the wires of every net that its antenna check names
+       and routes them again, in up to two passes, with no new cell.
+     - A copy of run 019's database: 0 antenna and 0 routing violations after
+       one pass. No whole B build has run with it yet
