@@ -20,3 +20,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 017-slab-clock,5_1_grt,,,,,,,clean clone of 0e52ec7; clock gates by slab between macro rows; stopped by hand in global routing for run 018 (trials in 017-clock-trials)
 018-timing-driven,6_final,0.168,0.0,-0.028,0,0,1738168,clean clone of 86e2610; timing-driven placement; calibrated layer values; sign-off run again after an out-of-memory stop
 019-trim-and-eco,6_final,,,,0,0,1795244,clean clone of 72c0556 updated to 0c416c9; trim of early leaves; one repair round; setup and hold met in sign-off (slack figures lost with the build); range ECO failed its antenna check
+020-release,6_final,0.000,0.0,0.000,0,0,,clean clone of 23e7600; A stages repeat run 019; one repair round leaves nothing; stopped by the session end during sign-off and the B ECOs

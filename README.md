@@ -11,80 +11,77 @@ across levels is reported.
 
 ![Routed design](runs/routed.png)
 
-The picture shows the routed design of run 018: the macro bands from south
+The picture shows the routed design of run 020: the macro bands from south
 to north (coordinate macros under the outer texel banks, two texel rows, two
 colour rows), the spare-cell clusters in red along the band edges, and every
 pin on the south edge.
 
 ## Targets and results
 
-Each figure names the run that gave it. Run 018 is one `make signoff` from a
-clean checkout of commit 86e2610 to GDS, the density fill, the project's
-checks and the gate-level benches (see `runs/018-timing-driven.rst`). The
-sign-off run inside it was stopped by the kernel's out-of-memory killer, and
-`signoff run` was run again on the same build; its figures are given here.
-The RTL is that of commit cffe4d5, frozen. Run 016 is the full run before it.
-Runs are listed in `runs/runs.csv`.
+Each figure names the run that gave it. Run 019 is one `make signoff` from a
+clean checkout of commit 72c0556, updated to 0c416c9 before its sign-off and
+ECO scripts were first read (no input of the A stages changed): every stage
+of A to GDS, one repair round on the routed database, A's sign-off, project
+checks, gate-level benches and hand-off views. Its B stepping stopped at the
+range ECO's antenna check (`runs/019-trim-and-eco.rst`), and its build was
+lost with its machine, so only the figures written down while it ran are
+given. Run 018 is the full run before it. The RTL is that of commit cffe4d5,
+frozen. Runs are listed in `runs/runs.csv`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock `clk` | 135 MHz, slow corner, 0.22 ns setup uncertainty, 5 % OCV | +0.168 ns setup, every corner and mode met | 018 |
-| Memory clock `mclk` | 100 MHz, 0.3 ns setup uncertainty | met, in the same sign-off `slack` items | 018 |
-| Hold, every corner | no negative slack, 50 ps uncertainty | **-0.028 ns** at the fast corner, 1 of 24,169 endpoints (into a texel bank's data pin); slow and typical met | 018 |
-| Slew, capacitance, fanout | Liberty and SDC limits, fanout 8 | sign-off `electrical` 19 of 19 | 018 |
-| Clock slew | 150 ps at the clock pins, typical corner | **382.1 ps** at 5 of 11,734 pins | 018 |
-| Clock tree | insertion 2.5 ns, skew 0.35 ns (specification, section 12) | `clk` **1.914 to 2.505 ns, 0.591 ns** of skew, SRAM pins at 2.086 to 2.453 ns; `mclk` 0.716 to 0.881 ns, 0.165 ns | 018 |
-| Clock tree, trim of early leaves | as above | 2.445 to 2.672 ns, 0.228 ns at global route, in a trial after run 018 (`runs/017-clock-trials.rst`) | 017 trials |
-| Register names | sign-off `rtl` | 7 of 7 on the final netlist | 018 |
+| Core clock `clk` | 135 MHz, slow corner, 0.22 ns setup uncertainty, 5 % OCV | every setup item of sign-off `slack` met, every corner and mode | 019 |
+| Memory clock `mclk` | 100 MHz, 0.3 ns setup uncertainty | met, in the same sign-off `slack` items | 019 |
+| Hold, every corner | no negative slack, 50 ps uncertainty | every hold item met, every corner and mode | 019 |
+| Slew, capacitance, fanout | Liberty and SDC limits, fanout 8 | sign-off `electrical` 19 of 19, after one repair round that sized up one driver | 019 |
+| Clock slew | 150 ps at the clock pins, typical corner | met (sign-off `clocks`, every slew item) | 019 |
+| Clock tree | insertion 2.5 ns, skew 0.35 ns (specification, section 12) | `clk` **2.205 to 2.603 ns, 0.398 ns** of skew, SRAM pins at 2.232 to 2.467 ns; `mclk` 0.710 to 0.879 ns, 0.168 ns | 019 |
+| Register names | sign-off `rtl` | 7 of 7 on the final netlist | 019 |
 | Port budgets | 3.0 ns rasterizer, 3.3 ns blender, 5.0 ns fill | sign-off `sdc` 21 of 21, `constrained` 19 of 19 | 018 |
 | Throughput | at least 1.9 pixel stages per cycle | 2.000 (bench `workload`) | 018 |
 | Outline | 1.6 to 1 at 52 % starting utilization with spares; die 4.99 to 5.19 mm2 | 1.599 to 1, 52.1 %, die 5.090 mm2 | 018 |
 | Pins | every interface on the south edge in the written order | 393 of 393 in order | 018 |
 | Layers | signals Metal1 to Metal5, grid on Metal5, TopMetal1, TopMetal2 | signals Metal2 to Metal5, grid as specified | 018 |
-| Routing | no DRC | 0 router violations, 0 antenna violations; sign-off `routing` and `antenna` pass | 018 |
-| Static IR drop | within 3 % per rail | sign-off `ir` passes | 018 |
-| DRC and LVS | the kit's decks with the density rules, no waiver | sign-off `drc` 3 of 3 with the density rules (the SRAMs as the kit's black boxes), `lvs` 11 of 11 | 018 |
-| Spare cells | at least 3 % of cell area, 150 um from every core point | 3.18 % of the final cell area, 126.3 um for every type | 018 |
-| Scan | full scan, clock gating, 8 chains | 8 chains, seven of 1,586 flops on `clk` and one of 634 on `mclk`, each flushed in the routed netlist | 018 |
-| Gate level | bench on both netlists, no unknown control output after reset | sign-off `gatesim` 24 of 24; four-state reset bench passes | 018 |
-| B stepping | two metal-only ECOs of at most 30 spare gates, base layers equal | rounding 1 spare cell, range flag 11; XOR of the base layers empty; `equiv`, `rtl`, `frozen`, `lvs`, `drc` pass, on run 016's database (specification, section 13) | 016 |
-| B-stepping paths in A | rounding and range paths kept with slack (design review R4) | rounding +2.784 ns at 1 and +2.758 ns at 0, range status +6.229 ns | 018 |
+| Routing | no DRC | sign-off `routing` and `antenna` pass | 019 |
+| Static IR drop | within 3 % per rail | sign-off `ir` passes | 019 |
+| DRC and LVS | the kit's decks with the density rules, no waiver | sign-off `drc` with the density rules (the SRAMs as the kit's black boxes), `lvs` 11 of 11 | 019 |
+| Spare cells | at least 3 % of cell area, 150 um from every core point | 3.07 % of the final cell area, 126.3 um for every type | 019 |
+| Scan | full scan, clock gating, 8 chains | 8 chains, each flushed in the routed netlist | 019 |
+| Gate level | bench on both netlists, no unknown control output after reset | sign-off `gatesim` 24 of 24; four-state reset bench passes | 019 |
+| B stepping | two metal-only ECOs of at most 30 spare gates, base layers equal | rounding 1 spare cell, range flag 11; XOR of the base layers empty; `equiv`, `rtl`, `frozen`, `lvs`, `drc` pass, on run 016's database (specification, section 13). **Not built on a signed-off A**: run 019's range ECO failed its antenna check | 016, 019 |
+| B-stepping paths in A | rounding and range paths kept with slack (design review R4) | rounding +2.395 ns at 1 and +2.365 ns at 0, range flag +5.778 and +5.569 ns, status +6.174 ns | 019 |
+| Hand-off views | GDS, LEF, Liberty at three corners, netlist, SPEF, SDC, each read back | A's views built and read back; **B's not built** | 019 |
 | Size | planned 32,000 instances | 67,391 cells at first synthesis (ABC buffers aside) | 002 |
-| Sign-off | SIGNOFF PASS | **not signed off**: SIGNOFF FAIL, `slack` and `clocks` fail, 26 checks pass | 018 |
+| Sign-off | SIGNOFF PASS | **not signed off**: SIGNOFF FAIL, 26 checks pass; `slack` and `clocks` failed only on two pending rows under which nothing failed any more, since removed | 019 |
 
 Figures in bold miss their target.
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen (specification, section
-14): the RTL, the port list and the south-edge pin order change only for a
-reason from a run report, a review case or a failing test.
+The design is **not signed off**, and release 1.0 is not made. The RTL is
+frozen (specification, section 14): the RTL, the port list and the south-edge
+pin order change only for a reason from a run report, a review case or a
+failing test.
 
-Run 018 went from a clean checkout to a routed, filled layout in 1 h 44 min
-and met setup at every corner after extraction, against -3.020 ns in run
-016, with no slew or capacitance miss. Timing-driven placement and layer
-parasitics fitted to the sign-off extraction (`runs/016-rc-measurement.rst`)
-made the difference. The estimate now errs on the safe side: the global-route
-stage ended at -0.37 ns and sign-off read +0.168 ns, where run 016's stage
-read -1.552 ns against -3.020 ns. Open items, each in `signoff/pending` with
-its figure:
+In run 019 sign-off found every setup, hold, slew, capacitance and clock-pin
+slew item met in both modes at every corner of A. Its verdict was still FAIL,
+because two rows of `signoff/pending` had nothing left under them; they are
+removed. Open items:
 
-- one hold miss of 28 ps at the fast corner, into a texel bank's data pin.
-  Run 018 had no repair after detailed routing. `make signoff` now runs repair
-  rounds on the routed database (`flow/route_eco.sh`, `runs/016-route-eco.rst`).
-  On run 016's database one round took setup from -3.020 to -1.285 ns and hold
-  to one endpoint at -0.026 ns, by the round's own figures on sign-off's
-  extraction. No `make signoff` has run with the rounds yet.
-- clock-pin slew at 5 pins, on flops that hang directly on an upper net of
-  the register tree.
-- the `clk` tree: 0.591 ns of skew and 2.505 ns of insertion after routing.
-  After run 018, a trim of early leaves and the routing layers' resistance for
-  clock nets took a trial from run 016's floorplan to 0.228 ns at global
-  route, with its latest sink at 2.672 ns. The insertion limit is still
-  missed, since the gated branches hang from a tree of their own that the
-  register tree is padded to match.
-- the B stepping is built and checked on run 016's database, not yet on
-  run 018's.
+- the `clk` tree misses the specification's insertion and skew limits:
+  2.603 ns and 0.398 ns after routing, against 2.5 and 0.35 ns. Three
+  attempts missed (gate copies by slab, two tree variants, the trim of early
+  leaves); the gated branches hang from a macro tree of six to seven levels
+  that the register tree is padded to match. It stands in `signoff/pending`
+  with these figures.
+- the B stepping has not been built on a routed A database since run 016:
+  run 019's range ECO stopped at its antenna check, on a net of A that its
+  detailed route had moved. The ECO now reroutes the nets that the check
+  names. Run 020, a `make signoff` from a clean checkout of 23e7600 with
+  that change, repeated run 019's A stages and repair round and was stopped
+  by the end of its session while A's sign-off and B's ECOs ran
+  (`runs/020-release.rst`).
+- `signoff run --release` has not been run on either stepping.
 
 ## Use
 
