@@ -6,9 +6,10 @@
 # FLOW_VARIANT names A's routed result (the last repair round). The B
 # stepping is cut from it by the metal ECOs of eco/, then both steppings are
 # signed off, checked and handed off. Every step runs, whatever an earlier
-# one gave, and the script fails if any step failed. Steps that share no
-# files run side by side: B's layout beside A's sign-off, then B's sign-off
-# beside A's checks and views.
+# one gave, and the script fails if any step failed. Each step starts as soon
+# as what it reads is built: A's sign-off, layout checks, gate-level benches
+# and views beside B's metal ECOs, and B's sign-off, benches, XOR and views
+# once B's layout is written, beside what of A is still running.
 
 set -uo pipefail
 
@@ -31,10 +32,11 @@ start() {
     shift
     echo "== $name started $(date -u +%H:%M:%S)"
     ( "$@" >"$logs/$name.log" 2>&1; echo $? >"$logs/$name.status" ) &
+    eval "pid_$name=\$!"
     steps+=("$name")
 }
 
-# finish: wait for the started steps and print each one's verdict
+# finish: wait for every started step and print each one's verdict
 failures=0
 finish() {
     wait
@@ -51,46 +53,35 @@ finish() {
             failures=$((failures + 1))
         fi
     done
-    steps=()
 }
 
-total=0
-count() { total=$((total + ${#steps[@]})); }
-
 # ==============================================================================
-# A's sign-off, and B's layout from A's routed database
+# What reads A's routed database only, and B's layout from it
 # ==============================================================================
 
 # The command empties its output folder, so each run gets one of its own.
+start layout_b make --no-print-directory flow-b ECO_FROM="$variant" ECO_VARIANT="$stepping_b" ECO_CORES="$cores"
 start signoff_a signoff run signoff/sloe_pxp.toml -D variant="$variant" -j "$jobs" --record \
     --out "build/signoff/full_$variant"
-start layout_b make --no-print-directory flow-b ECO_FROM="$variant" ECO_VARIANT="$stepping_b" ECO_CORES="$cores"
-count
-finish
-
-# ==============================================================================
-# B's sign-off, the project's checks of both, and A's views
-# ==============================================================================
-
-start signoff_b signoff run signoff/sloe_pxp_b.toml -D variant="$stepping_b" -D a="$variant" -j "$jobs" --record \
-    --out "build/signoff/full_$stepping_b"
 start layout_a env FLOW_VARIANT="$variant" bash scripts/check_layout.sh "$results/6_final.odb"
 start gate_a make --no-print-directory gate GATE_DB="$results/6_final.odb" GATE_DIR="build/gate/$variant" \
     GATE_STEPPING=a
+start handoff_a make --no-print-directory handoff FLOW_VARIANT="$variant"
+
+# ==============================================================================
+# What reads B's layout, once it is written
+# ==============================================================================
+
+wait "$pid_layout_b"
+echo "== layout_b ended $(date -u +%H:%M:%S)"
+start signoff_b signoff run signoff/sloe_pxp_b.toml -D variant="$stepping_b" -D a="$variant" -j "$jobs" --record \
+    --out "build/signoff/full_$stepping_b"
 start gate_b make --no-print-directory gate GATE_DB="$results_b/6_final.odb" GATE_DIR="build/gate/$stepping_b" \
     GATE_STEPPING=b
 start xor_base make --no-print-directory check-b ECO_FROM="$variant" ECO_VARIANT="$stepping_b"
-start handoff_a make --no-print-directory handoff FLOW_VARIANT="$variant"
-count
-finish
-
-# ==============================================================================
-# B's views
-# ==============================================================================
-
 start handoff_b make --no-print-directory handoff FLOW_VARIANT="$stepping_b"
-count
 finish
+total=${#steps[@]}
 
 if [ "$failures" -gt 0 ]; then
     echo "signoff: FAIL, $failures of $total steps failed"
