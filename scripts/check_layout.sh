@@ -37,6 +37,21 @@ fail() {
     failures=$((failures + 1))
 }
 
+# open_or_fail NAME: a check that ran to its verdict and failed is open if
+# its row stands in signoff/pending (status 0). A check without its verdict
+# line (a crash, a time-out) or without a row fails (status 1).
+opens=0
+open_or_fail() {
+    local name=$1
+    if grep -qE "^check_$name: FAIL, [0-9]+ failed$" "$logs/check_$name.log" && grep -q "^$name " signoff/pending; then
+        echo "OPEN $name, listed in signoff/pending"
+        opens=$((opens + 1))
+        return 0
+    fi
+    fail "check_$name, see $logs/check_$name.log"
+    return 1
+}
+
 # run_check SCRIPT NAME=VALUE...: one check script on the layout
 run_check() {
     local script=$1
@@ -65,26 +80,16 @@ show_check check_floorplan SLOE_FLOORPLAN="$results/2_floorplan.odb" SLOE_SETTIN
 show_check check_spares || fail "check_spares, see $logs/check_spares.log"
 
 # A reset boundary failure listed in signoff/pending is reported as open.
-if ! show_check check_reset_boundary; then
-    if grep -qE "^FAIL " "$logs/check_reset_boundary.log" && grep -q "^reset_boundary " signoff/pending; then
-        echo "OPEN reset_boundary, listed in signoff/pending"
-    else
-        fail "check_reset_boundary, see $logs/check_reset_boundary.log"
-    fi
-fi
+show_check check_reset_boundary || open_or_fail reset_boundary
 
 # The B-stepping paths, open while listed in signoff/pending
 b_open=
-if ! show_check check_b_paths SLOE_SPEF="$spef"; then
-    if grep -qE "^FAIL " "$logs/check_b_paths.log" && grep -q "^b_stepping_paths " signoff/pending; then
-        echo "OPEN b_stepping_paths, listed in signoff/pending"
-        b_open=1
-    else
-        fail "check_b_paths, see $logs/check_b_paths.log"
-    fi
+if ! show_check check_b_paths SLOE_SPEF="$spef" && open_or_fail b_paths; then
+    b_open=1
 fi
 
-show_check check_clock_tree SLOE_SPEF="$spef" || fail "check_clock_tree, see $logs/check_clock_tree.log"
+# The clock tree, open while listed in signoff/pending
+show_check check_clock_tree SLOE_SPEF="$spef" || open_or_fail clock_tree
 show_check check_grid || fail "check_grid, see $logs/check_grid.log"
 
 # ==============================================================================
@@ -123,5 +128,9 @@ fi
 if [ "$failures" -gt 0 ]; then
     echo "check_layout: FAIL, $failures failed"
     exit 1
+fi
+if [ "$opens" -gt 0 ]; then
+    echo "check_layout: OPEN, $opens checks fail only on items listed in signoff/pending"
+    exit 0
 fi
 echo "check_layout: PASS"

@@ -98,6 +98,7 @@ if {[llength $running]} {
     puts "PASS memory_reset  no data pin outside the fill channel sees mrst_n through logic"
 }
 
+puts [expr {$failures ? "check_reset_boundary: FAIL, $failures failed" : "check_reset_boundary: PASS"}]
 if {$failures} {
     exit 1
 }

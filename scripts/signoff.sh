@@ -38,6 +38,7 @@ start() {
 
 # finish: wait for every started step and print each one's verdict
 failures=0
+opened=()
 finish() {
     wait
     local name status
@@ -46,6 +47,9 @@ finish() {
         if [ "$status" = 0 ]; then
             echo "== $name passed"
             tail -3 "$logs/$name.log"
+            if grep -qE "^(OPEN |SIGNOFF OPEN)" "$logs/$name.log"; then
+                opened+=("$name")
+            fi
         else
             echo "== $name FAILED (status $status)"
             tail -30 "$logs/$name.log"
@@ -86,5 +90,11 @@ total=${#steps[@]}
 if [ "$failures" -gt 0 ]; then
     echo "signoff: FAIL, $failures of $total steps failed"
     exit 1
+fi
+# A step that passed with items open on signoff/pending (sign-off's SIGNOFF
+# OPEN, a project check's OPEN) leaves the whole open, not passed.
+if [ "${#opened[@]}" -gt 0 ]; then
+    echo "signoff: OPEN, $total of $total steps ran clean but for items listed in signoff/pending: ${opened[*]}"
+    exit 0
 fi
 echo "signoff: PASS, $total of $total steps"

@@ -106,7 +106,7 @@ Other targets:
 | `make flow-synth` ... `make flow-final` | One implementation stage each, restarting from the stage whose inputs changed |
 | `make gate-scan`, `make gate-reset`, `make gate-cases` | Scan flush through every chain and the four-state reset bench on a database's netlist (`GATE_DB`, and `GATE_STEPPING=b` for B) |
 | `make flow-fill` | Density fill of the streamed layout (`flow/metal_fill.py`, with the KLayout Python module of `PYTHON_EXE`) |
-| `make signoff` | Every stage to GDS on 10 threads, the repair rounds on the routed database (`make flow-eco`) and the density fill; then `scripts/signoff.sh`: A's sign-off run, layout checks, gate-level benches and hand-off views beside B's metal ECOs on A's last round, and, once B's layout is written, B's sign-off, gate-level benches, base-layer XOR and views. Every step runs and the target fails if any failed |
+| `make signoff` | Every stage to GDS on 10 threads, the repair rounds on the routed database (`make flow-eco`) and the density fill; then `scripts/signoff.sh`: A's sign-off run, layout checks, gate-level benches and hand-off views beside B's metal ECOs on A's last round, and, once B's layout is written, B's sign-off, gate-level benches, base-layer XOR and views. Every step runs and the target fails if any failed; where every failure is an item of `signoff/pending` (sign-off's SIGNOFF OPEN, a project check's OPEN line) it ends with `signoff: OPEN` |
 | `make handoff` | The hand-off views of `FLOW_VARIANT`'s routed results in `build/handoff/FLOW_VARIANT/`, each read back by its consumer and each read-back check shown to fail on its bad input (11 min for run 016, sloe-pxp integration notes, section 6) |
 | `make xor-base`, `make xor-cases` | Every base layer of `XOR_B` against `XOR_A`, and the same XOR on a layout against itself and two bad copies of it |
 | `make flow-b`, `make check-b`, `make signoff-b` | The B stepping from A's routed database: patched RTL and its synthesis, the metal ECOs, GDS and fill, the XOR of the base layers against A, and B's sign-off (specification, section 13) |
