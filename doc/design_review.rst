@@ -244,4 +244,5 @@ model that covers it.
      - The ECO destroys the wires of every net that its antenna check names
        and routes them again, in up to two passes, with no new cell.
      - A copy of run 019's database: 0 antenna and 0 routing violations after
-       one pass. No whole B build has run with it yet
+       one pass. Run 021, a whole B build: the same net over the rules, cleared
+       in one pass

@@ -86,16 +86,17 @@ released. ``rst_n`` needs ``clk``.
 The chip's tree must give the neighbours' registers the latency that the
 block's own tree gives its registers, because the port budgets of section 4
 count from there. The following table gives the insertion delay from each
-clock pin to the block's registers, as the Liberty models of run 016 hold it
+clock pin to the block's registers, as the Liberty models of the A stepping
+in run 021 hold it
 (``min_clock_tree_path`` and ``max_clock_tree_path``), for an ideal edge at
 the pin.
 
 =====================  ===================  ===================
 Corner                 ``clk``              ``mclk``
 =====================  ===================  ===================
-slow_1p08V_125C        1.753 to 3.239 ns    0.511 to 0.679 ns
-typ_1p20V_25C          1.144 to 2.079 ns    0.335 to 0.451 ns
-fast_1p32V_m40C        0.795 to 1.502 ns    0.234 to 0.319 ns
+slow_1p08V_125C        2.081 to 2.493 ns    0.598 to 0.773 ns
+typ_1p20V_25C          1.378 to 1.671 ns    0.392 to 0.518 ns
+fast_1p32V_m40C        0.953 to 1.180 ns    0.276 to 0.370 ns
 =====================  ===================  ===================
 
 Both resets are bounded from the pin to the first flip-flop by one ``clk``
@@ -120,7 +121,7 @@ placed against it. ``mclk``, ``mrst_n`` and the fill ports are at the east end.
 Every signal pin is a Metal2 rectangle 0.20 um wide and 0.80 um deep on the
 die edge (y = 0), and the pins stand 6.72 um apart, 14 tracks of 0.48 um.
 The following table gives the centres of some pins in the LEF abstract of
-run 016, whose outline is 2,834.88 x 1,795.50 um.
+run 021, whose outline is 2,834.88 x 1,795.50 um.
 
 ======================  ===========  ====================================
 Pin                     x (um)       Slot of the order
@@ -180,16 +181,16 @@ latency differs by corner. An input's maximum delay is
 its budget plus the late arrival at the reference register, and its minimum
 delay is the early arrival. An output's maximum delay is its budget less the
 late arrival, and its minimum delay is the early arrival negated. The following
-table gives the arrivals of run 016, with the functional figures of a
+table gives the arrivals of run 021, with the functional figures of a
 rasterizer input and a blender output.
 
 =================  =================  =================  ==================  ===================
 Corner             ``clk`` arrival    ``mclk`` arrival   ``rast_valid``      ``pix_valid``
                    early, late        early, late        min, max            min, max
 =================  =================  =================  ==================  ===================
-slow_1p08V_125C    2.127, 2.351 ns    0.714, 0.789 ns    2.127, 5.351 ns     -2.127, 0.949 ns
-typ_1p20V_25C      1.375, 1.520 ns    0.465, 0.514 ns    1.375, 4.520 ns     -1.375, 1.780 ns
-fast_1p32V_m40C    0.949, 1.049 ns    0.319, 0.353 ns    0.949, 4.049 ns     -0.949, 2.251 ns
+slow_1p08V_125C    2.264, 2.502 ns    0.789, 0.872 ns    2.264, 5.502 ns     -2.264, 0.798 ns
+typ_1p20V_25C      1.468, 1.623 ns    0.512, 0.566 ns    1.468, 4.623 ns     -1.468, 1.677 ns
+fast_1p32V_m40C    1.016, 1.123 ns    0.356, 0.394 ns    1.016, 4.123 ns     -1.016, 2.177 ns
 =================  =================  =================  ==================  ===================
 
 Read on the netlist with the SPEF of its corner, each hand-off SDC gives
@@ -211,22 +212,22 @@ otherwise count the clock pin's driver into every arc. The supply pins are
 The model has no early and late spread on the block's tree and assumes an
 ideal edge at the clock pin. Against the netlist and SPEF under the same
 constraints its port slacks differ by up to the derate spread over the
-clock's longest insertion (10 % of 3.24 ns for ``clk`` at the slow corner)
+clock's longest insertion (10 % of 2.49 ns for ``clk`` at the slow corner)
 plus 0.06 ns for the clock pin's slew, and ``make handoff`` fails beyond
-that. On run 016 the largest difference was 0.215 ns at the slow corner, on
-``rast_kind``, with the model the more optimistic. Chip timing that is
-closer than this to a budget must be judged on the netlist and SPEF.
+that. On run 021 the largest difference was 0.216 ns at the slow corner,
+with the model the more optimistic. Chip timing that is closer than this to
+a budget must be judged on the netlist and SPEF.
 
-Every port budget of the functional mode is met at every corner of run 016.
+Every port budget of the functional mode is met at every corner of run 021.
 The following table gives the least port slack on the netlist, under the
 hand-off SDC, and in the model.
 
 =================  ===========================================  =============  ==========================
 Corner             Netlist, least slack                         Model          Largest model difference
 =================  ===========================================  =============  ==========================
-slow_1p08V_125C    0.216 ns, hold of ``fill_rsp_data[30]``       0.280 ns       +0.215 ns
-typ_1p20V_25C      0.113 ns, hold of ``fill_rsp_data[30]``       0.152 ns       +0.129 ns
-fast_1p32V_m40C    0.051 ns, hold of ``fill_rsp_data[59]``       0.077 ns       +0.083 ns
+slow_1p08V_125C    0.211 ns, hold of ``fill_rsp_data[13]``       0.282 ns       +0.216 ns
+typ_1p20V_25C      0.114 ns, hold of ``fill_rsp_data[13]``       0.157 ns       +0.137 ns
+fast_1p32V_m40C    0.054 ns, hold of ``fill_rsp_data[63]``       0.079 ns       +0.092 ns
 =================  ===========================================  =============  ==========================
 
 5 Power and grid connection
@@ -235,7 +236,7 @@ fast_1p32V_m40C    0.051 ns, hold of ``fill_rsp_data[59]``       0.077 ns       
 The block has one supply pair, ``VDD`` and ``VSS``, for its cells and
 macros, and no level shifters or isolation. Its grid ends on TopMetal1 and
 TopMetal2, and its LEF pins are the core ring and the stripes on those two
-layers. The following table gives them as the LEF abstract of run 016 holds
+layers. The following table gives them as the LEF abstract of run 021 holds
 them, with positions from the die's south-west corner.
 
 =======  =========  ==================================================  ========================================
@@ -252,8 +253,8 @@ own Metal1 rails and Metal5 stripes over the macros (specification, section
 10.3), which the chip does not see. The abstract obstructs Metal1 to
 TopMetal2 over the whole core, so the chip's straps must stop at the block's
 outline and join the ring, or lie on the block's pins of the same net. Fed
-at its TopMetal2 pins, the block's static IR drop stays within 3 % on each
-rail (sign-off ``ir``, run 016).
+at its TopMetal2 pins, the block's static IR drop is 0.254 % on ``VDD`` and
+0.275 % on ``VSS``, within the 3 % allowed (sign-off ``ir``, run 021).
 
 6 Hand-off views
 ================
@@ -287,19 +288,20 @@ sign-off sets. The corners then differ only in capacitance: ground and
 coupling capacitance are scaled by 1.12 at the slow corner, 1.00 at the
 typical corner and 0.88 at the fast corner, and resistance stays nominal.
 ``make handoff`` checks each corner's total capacitance against the
-typical corner's by that factor. For run 016 the typical SPEF equals
-sign-off's apart from its header, and the slow and fast ones give every net
-the total capacitance of sign-off's to 0.001 %. The kept tie cells of the B-stepping
-provisions have a slash in their flat names (``u_combiner.u_round_tie/u_cell``),
-which the SPEF escapes.
+typical corner's by that factor. For run 021 the typical SPEF equals
+sign-off's apart from its header and the two tie-cell names below, and the
+slow and fast ones give every net the total capacitance of sign-off's to
+0.001 %. The kept tie cells of the B-stepping provisions have a slash in
+their flat names (``u_combiner.u_round_tie/u_cell``), which the SPEF escapes.
 
 ``make handoff`` shows every read-back check failing once on a bad input
 from ``tests/cases/``: two pins swapped in the LEF, two labels swapped in
 the GDS, one net's parasitics dropped from the SPEF, a SPEF with its
 capacitance a quarter high, a cell of no library in the netlist, a stale
 register name and a sourced helper in the SDC, and a clock-to-output delay
-5 ns late in the model. Run 016's views took 11 minutes to build and check
-with two threads, and all 22 checks passed.
+5 ns late in the model. In run 021, with two threads and beside other
+sign-off jobs, the A views took 13 minutes to build and check and the B views
+11 minutes, and all 22 checks passed on each.
 
 7 B stepping
 ============
@@ -317,7 +319,8 @@ B stepping keeps the A stepping's pins, outline, power pins, LEF abstract
 and base layers. Its netlist, SPEF, SDC and timing models change with its
 wiring and come from ``make handoff FLOW_VARIANT=b`` on its own routed
 results. The port figures of section 4.1 and the insertion delays of
-section 2 are then those of the B views, not run 016's.
+section 2 are then those of the B views. In run 021 they round to the same
+figures as the A views quoted there.
 
 ``scripts/xor_base_layers.py`` compares two layouts on every layer that the
 kit's stream map does not name as metal or via, in one tiled pass with
@@ -327,7 +330,8 @@ xor-base`` runs it on the B layout against the A layout (``XOR_A`` and
 those skipped. The B layout must come back empty. The comparison covers the
 Activ and GatPoly fill too, which the density fill places from the cell
 outlines and front-end shapes alone, so the B layout's fill must repeat the
-A layout's. On run 016's layout against itself, 12 layers were compared and
-35 skipped, in 98 s with two threads and 250 um tiles. ``make xor-cases``
+A layout's. On run 021 the B layout came back empty against the A layout,
+with 12 layers compared and 35 skipped, in 118 s with two threads and 250 um
+tiles. The A layout against itself took 115 s. ``make xor-cases``
 shows that it finds one ``sg13g2_inv_1`` moved by one site (Activ, GatPoly,
 Cont and pSD differ) and one added (NWell too).
