@@ -648,17 +648,17 @@ Each change is a patch of the RTL in ``eco/`` and an OpenROAD script that edits
 A's routed database. The patches apply to a copy of ``rtl/``, which stays
 frozen. The scripts find their nets and spare cells by query, so another A
 database may give other clusters. The following table gives each change and the
-spare cells it takes on run 016's database.
+spare cells it takes on run 021's database (``base_eco1``).
 
 ==========  =======================================================  ==========================================
-Change      Netlist edit                                             Spare cells on run 016
+Change      Netlist edit                                             Spare cells on run 021
 ==========  =======================================================  ==========================================
-Rounding    The load of ``ROUND`` (one buffer) moves from            ``spare_08_06_tiehi``, 90.8 um from the
-            ``u_round_tie`` to the tie-high net of the nearest       buffer, 1 cell
+Rounding    The load of ``ROUND`` (one buffer) moves from            ``spare_08_06_tiehi``, 1 cell
+            ``u_round_tie`` to the tie-high net of the nearest
             cluster
 Range flag  The sticky flag of sloe-pxp interface, section 5.2,      Cluster ``spare_03_07``: a21oi, nand2,
             in one cluster beside the STATUS write decode and held   o21ai, inv, nor2, mux2, ``flop_a`` and both
-            in the cluster's scan flop, with its reset through a     ties; ``spare_03_12_xor2`` and its
+            in the cluster's scan flop, with its reset through a     ties; ``spare_02_08_xor2`` and its
             spare xor2                                               tie-low; 11 cells
 ==========  =======================================================  ==========================================
 
@@ -705,7 +705,8 @@ moves wires of neighbouring nets: on run 019's database it gave an untouched
 net of A a Metal3 run of 283.9 times its gate area, against the limit of 200.
 A net that the antenna check names therefore loses its wires and is routed
 again, in up to two passes, and the script fails if a net is still over the
-rules after them or if its report names fewer nets than it counts.
+rules after them or if its report names fewer nets than it counts. In run 021
+the range ECO moved the same net over the rules, and one pass cleared it.
 
 13.2 Build and checks
 ---------------------
@@ -737,45 +738,43 @@ Netlist and logic are not kept, because the changes rewire spare cells. The
 XOR of ``check-b`` compares every GDS layer of the two filled layouts except
 Metal1 to Metal5, TopMetal1, TopMetal2 and their vias.
 
-The following table gives the results of B on run 016's database, with A's
-figures from run 016's own sign-off where the check is one that A runs too.
+The following table gives the results of both steppings in run 021, one
+``make signoff`` from a clean checkout, with B cut from A's routed database
+``base_eco1``.
 
 ====================================  ==========================================  ==========================================
 Check                                 A                                           B
 ====================================  ==========================================  ==========================================
+Sign-off verdict                      SIGNOFF PASS, 28 checks                     SIGNOFF PASS, 29 checks
+``signoff run --release``             SIGNOFF PASS, 30 checks                     SIGNOFF PASS, 31 checks
 Spare cells per change                --                                          Rounding 1, range flag 11 (at most 30)
-Router and antennas after each ECO    --                                          0 violations, 0 antenna violations
-``equiv`` against the B synthesis     --                                          11,215 of 11,215 registers and 108 outputs
+Router and antennas after each ECO    --                                          0 violations, 0 antenna violations after
+                                                                                  one antenna pass on the range ECO
+``equiv`` against the synthesis       6 of 6                                      11,215 of 11,215 registers and 108 outputs
                                                                                   proved
-``rtl`` against the B RTL             11,436 of 11,480 registers proved           11,447 of 11,483 proved, the rest with no
-                                                                                  difference over 64 random runs
-``frozen``                            --                                          11 of 11 kept, no cell added, moved or
-                                                                                  resized, 28 nets rerouted
-Base-layer XOR (``check-b``)          --                                          12 of 12 layers equal
-``routing``, ``antenna``              Pass                                        Pass, 0 violations, 0 of 95,528 nets open
+``rtl`` against the RTL               7 of 7, 35 of 37,990 compare points on      11,447 of 11,483 registers proved, the
+                                      random runs                                 rest with no difference over 64 random
+                                                                                  runs
+``frozen``                            --                                          11 of 11 items with 0 changes
+Base-layer XOR (``check-b``)          --                                          0 of 12 layers differ
+``routing``, ``antenna``              Pass                                        Pass, 0 of 108,084 nets open
 ``lvs``                               11 of 11                                    11 of 11
-``drc`` with the density rules        3 of 3                                      3 of 3, 862 rules
-Setup into the combiner's C3 stage    +2.000 ns, ``ROUND`` constant at 0          +1.993 ns, ``ROUND`` constant at 1
-Setup into the range flag             --                                          +2.718 ns, from the write address
-Recovery, ``func``, slow corner       +0.112 ns                                   +0.074 ns
-Recovery, ``shift``, slow corner      +0.029 ns                                   -0.002 ns at 2 of 2,017 endpoints
-Setup, worst, slow corner             -3.020 ns at 144 endpoints                  -3.013 ns at 145 endpoints
-Hold, slew, capacitance, clock slew   Fail                                        Fail, same counts and worst pins as A
-Scan flush (``make gate-scan``)       8 chains flushed                            8 chains of 11,734 flops flushed
+``drc`` with the density rules        3 of 3, 862 rules                           3 of 3, 862 rules
+Setup, worst, slow corner             +0.258 ns                                   +0.257 ns
+Hold, worst, fast corner              +0.012 ns                                   +0.012 ns
+Recovery, ``func``, slow corner       +1.134 ns                                   +1.134 ns
+Recovery, ``shift``, slow corner      +1.175 ns                                   +1.175 ns
+Clock-pin slew, typical corner        133.4 ps                                    133.4 ps
+Power, workload, typical corner       201.5 mW                                    201.5 mW
+Scan flush (``make gate-scan``)       8 chains of 11,734 flops flushed            8 chains of 11,734 flops flushed
 Reset bench (``make gate-reset``)     Passes                                      Passes
 ====================================  ==========================================  ==========================================
 
-Timing is from sign-off's own extraction at the slow corner. The setup, hold,
-slew and clock slew misses are those of A, which the metal changes leave as
-they are. ``frozen`` counts one cell as removed, while placement and base
-layers show no change. ``u_range_status_tie``, which B leaves without a
-signal connection, is the only such cell. The shift-mode recovery miss comes
-from the pin of the reset xor2 and its 47 um of wire on a branch whose margin
-in A was 29 ps. It is open. The bench, coverage, mutants, ``gatesim``,
-``power`` and ``ir`` checks of B need the reference model's B switch. Without
-it ``ir`` stops in its activity run, where the final netlist gives a pixel
-channel one higher than the A model (``0x7b`` for ``0x7a``) because the lerp
-now rounds, and the others were not run.
+Timing is from sign-off's own extraction. The bench, coverage, mutants,
+``gatesim``, ``power`` and ``ir`` checks of B run the testbench with its B
+switch, on the B RTL and on B's final netlist. In run 016 the reset xor2 was
+placed 47 um from its net and B's shift-mode recovery fell to -0.002 ns; with
+the pair chosen by distance, B's recovery equals A's.
 
 The testbench and its reference model check B when given ``+stepping=b``, and
 A otherwise. In B the lerp rounds half up, and ``STATUS.RANGE`` is the sticky

@@ -21,3 +21,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 018-timing-driven,6_final,0.168,0.0,-0.028,0,0,1738168,clean clone of 86e2610; timing-driven placement; calibrated layer values; sign-off run again after an out-of-memory stop
 019-trim-and-eco,6_final,,,,0,0,1795244,clean clone of 72c0556 updated to 0c416c9; trim of early leaves; one repair round; setup and hold met in sign-off (slack figures lost with the build); range ECO failed its antenna check
 020-release,6_final,0.000,0.0,0.000,0,0,,clean clone of 23e7600; A stages repeat run 019; one repair round leaves nothing; stopped by the session end during sign-off and the B ECOs
+021-release,6_final,0.258,0.0,0.012,0,0,1795244,clean clone of 78cc743 updated to f6b09d6; A repeats run 019; SIGNOFF PASS for A and B; B by two metal ECOs with one antenna pass; XOR empty; views of both; clock tree open

@@ -18,70 +18,64 @@ pin on the south edge.
 
 ## Targets and results
 
-Each figure names the run that gave it. Run 019 is one `make signoff` from a
-clean checkout of commit 72c0556, updated to 0c416c9 before its sign-off and
-ECO scripts were first read (no input of the A stages changed): every stage
-of A to GDS, one repair round on the routed database, A's sign-off, project
-checks, gate-level benches and hand-off views. Its B stepping stopped at the
-range ECO's antenna check (`runs/019-trim-and-eco.rst`), and its build was
-lost with its machine, so only the figures written down while it ran are
-given. Run 018 is the full run before it. The RTL is that of commit cffe4d5,
-frozen. Runs are listed in `runs/runs.csv`.
+Release 1.0 gives the figures of run 021: one `make signoff` from a clean
+checkout of commit 78cc743, updated to f6b09d6 before its sign-off script was
+first read (no input of the A stages changed). It built A to GDS with one
+repair round on the routed database, cut B from it by the two metal ECOs, and
+ran both sign-offs, the project's checks, the gate-level benches, the
+base-layer XOR and the hand-off views of both steppings
+(`runs/021-release.rst`). The RTL is that of commit cffe4d5, frozen. Runs are
+listed in `runs/runs.csv`.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | A | B |
 |---|---|---|---|
-| Core clock `clk` | 135 MHz, slow corner, 0.22 ns setup uncertainty, 5 % OCV | every setup item of sign-off `slack` met, every corner and mode | 019 |
-| Memory clock `mclk` | 100 MHz, 0.3 ns setup uncertainty | met, in the same sign-off `slack` items | 019 |
-| Hold, every corner | no negative slack, 50 ps uncertainty | every hold item met, every corner and mode | 019 |
-| Slew, capacitance, fanout | Liberty and SDC limits, fanout 8 | sign-off `electrical` 19 of 19, after one repair round that sized up one driver | 019 |
-| Clock slew | 150 ps at the clock pins, typical corner | met (sign-off `clocks`, every slew item) | 019 |
-| Clock tree | insertion 2.5 ns, skew 0.35 ns (specification, section 12) | `clk` **2.205 to 2.603 ns, 0.398 ns** of skew, SRAM pins at 2.232 to 2.467 ns; `mclk` 0.710 to 0.879 ns, 0.168 ns | 019 |
-| Register names | sign-off `rtl` | 7 of 7 on the final netlist | 019 |
-| Port budgets | 3.0 ns rasterizer, 3.3 ns blender, 5.0 ns fill | sign-off `sdc` 21 of 21, `constrained` 19 of 19 | 018 |
-| Throughput | at least 1.9 pixel stages per cycle | 2.000 (bench `workload`) | 018 |
-| Outline | 1.6 to 1 at 52 % starting utilization with spares; die 4.99 to 5.19 mm2 | 1.599 to 1, 52.1 %, die 5.090 mm2 | 018 |
-| Pins | every interface on the south edge in the written order | 393 of 393 in order | 018 |
-| Layers | signals Metal1 to Metal5, grid on Metal5, TopMetal1, TopMetal2 | signals Metal2 to Metal5, grid as specified | 018 |
-| Routing | no DRC | sign-off `routing` and `antenna` pass | 019 |
-| Static IR drop | within 3 % per rail | sign-off `ir` passes | 019 |
-| DRC and LVS | the kit's decks with the density rules, no waiver | sign-off `drc` with the density rules (the SRAMs as the kit's black boxes), `lvs` 11 of 11 | 019 |
-| Spare cells | at least 3 % of cell area, 150 um from every core point | 3.07 % of the final cell area, 126.3 um for every type | 019 |
-| Scan | full scan, clock gating, 8 chains | 8 chains, each flushed in the routed netlist | 019 |
-| Gate level | bench on both netlists, no unknown control output after reset | sign-off `gatesim` 24 of 24; four-state reset bench passes | 019 |
-| B stepping | two metal-only ECOs of at most 30 spare gates, base layers equal | rounding 1 spare cell, range flag 11; XOR of the base layers empty; `equiv`, `rtl`, `frozen`, `lvs`, `drc` pass, on run 016's database (specification, section 13). **Not built on a signed-off A**: run 019's range ECO failed its antenna check | 016, 019 |
-| B-stepping paths in A | rounding and range paths kept with slack (design review R4) | rounding +2.395 ns at 1 and +2.365 ns at 0, range flag +5.778 and +5.569 ns, status +6.174 ns | 019 |
-| Hand-off views | GDS, LEF, Liberty at three corners, netlist, SPEF, SDC, each read back | A's views built and read back; **B's not built** | 019 |
-| Size | planned 32,000 instances | 67,391 cells at first synthesis (ABC buffers aside) | 002 |
-| Sign-off | SIGNOFF PASS | **not signed off**: SIGNOFF FAIL, 26 checks pass; `slack` and `clocks` failed only on two pending rows under which nothing failed any more, since removed | 019 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; `--release` SIGNOFF PASS, 30 checks | SIGNOFF PASS, 29 checks; `--release` SIGNOFF PASS, 31 checks |
+| Core clock `clk` | 135 MHz, slow corner, 0.22 ns setup uncertainty, 5 % OCV | setup +0.258 ns, every corner and mode met | +0.257 ns, every corner and mode met |
+| Memory clock `mclk` | 100 MHz, 0.3 ns setup uncertainty | met, in the same `slack` items | met |
+| Hold, every corner | no negative slack, 50 ps uncertainty | +0.012 ns (fast corner) | +0.012 ns |
+| Slew, capacitance, fanout | Liberty and SDC limits, fanout 8 | `electrical` 19 of 19 | 19 of 19 |
+| Clock slew | 150 ps at the clock pins, typical corner | 133.4 ps | 133.4 ps |
+| Clock tree | insertion 2.5 ns, skew 0.35 ns (specification, section 12) | `clk` **2.205 to 2.603 ns, 0.398 ns** of skew, SRAM pins at 2.232 to 2.467 ns; `mclk` 0.710 to 0.879 ns, 0.168 ns | the same tree (`frozen` `clock_tree`, 0 changes) |
+| Equivalence | netlist against synthesis and RTL | `equiv` 6 of 6, `rtl` 7 of 7 | `equiv` 11,215 of 11,215 registers, `rtl` 7 of 7 against the patched RTL |
+| Throughput | at least 1.9 pixel stages per cycle | 2.000 (bench `workload`) | 2.000 |
+| Outline | 1.6 to 1 at 52 % starting utilization with spares; die 4.99 to 5.19 mm2 | 1.599 to 1, 52.1 %, die 5.090 mm2 | unchanged (`frozen`) |
+| Pins | every interface on the south edge in the written order | 393 of 393 in order | unchanged |
+| Routing, DRC and LVS | no DRC, the kit's decks with the density rules, no waiver | `routing`, `antenna`, `drc` 3 of 3, `lvs` 11 of 11 | the same, 0 of 108,084 nets open |
+| Static IR drop | within 3 % per rail | VDD 0.254 %, VSS 0.275 % | VDD 0.253 %, VSS 0.275 % |
+| Power | | 201.5 mW, workload at the typical corner | 201.5 mW |
+| Spare cells | at least 3 % of cell area, 150 um from every core point | 3.07 %, 126.3 um for every type | 12 of them used |
+| Scan | full scan, clock gating, 8 chains | 8 chains of 11,734 flops, each flushed in the routed netlist | each flushed in B's routed netlist |
+| Gate level | bench on both netlists, no unknown control output after reset | `gatesim` 24 of 24; four-state reset bench passes | 24 of 24; reset bench passes |
+| B stepping | two metal-only ECOs of at most 30 spare gates, base layers equal | B paths kept: rounding +2.395 ns at 1 and +2.365 ns at 0, range flag +5.778 and +5.569 ns, status +6.174 ns | rounding 1 spare cell, range flag 11; XOR 0 of 12 base layers differ; `frozen` 11 of 11 |
+| Hand-off views | GDS, LEF, Liberty at three corners, netlist, SPEF, SDC, each read back | built, 22 read-back checks passed | built, 22 passed |
+| Size | planned 32,000 instances | 67,391 cells at first synthesis (ABC buffers aside, run 002) | |
 
 Figures in bold miss their target.
 
 ## Status
 
-The design is **not signed off**, and release 1.0 is not made. The RTL is
-frozen (specification, section 14): the RTL, the port list and the south-edge
-pin order change only for a reason from a run report, a review case or a
-failing test.
+Release 1.0 is made from run 021. Both steppings pass the `signoff` command
+(SIGNOFF PASS, and SIGNOFF PASS with `--release` on each), but the design is
+**not signed off** as a whole: the project's clock-tree check fails, so
+`make signoff` ends `signoff: OPEN`. The `clk` tree misses the specification's
+insertion and skew limits, 2.603 ns and 0.398 ns after routing against 2.5
+and 0.35 ns. Three attempts missed (gate copies by slab, two tree variants,
+the trim of early leaves); the gated branches hang from a macro tree of six to
+seven levels that the register tree is padded to match. It stands in
+`signoff/pending` with these figures. Setup, hold and clock-pin slew are met
+with it at every corner.
 
-In run 019 sign-off found every setup, hold, slew, capacitance and clock-pin
-slew item met in both modes at every corner of A. Its verdict was still FAIL,
-because two rows of `signoff/pending` had nothing left under them; they are
-removed. Open items:
+Other weaknesses that are known and open:
 
-- the `clk` tree misses the specification's insertion and skew limits:
-  2.603 ns and 0.398 ns after routing, against 2.5 and 0.35 ns. Three
-  attempts missed (gate copies by slab, two tree variants, the trim of early
-  leaves); the gated branches hang from a macro tree of six to seven levels
-  that the register tree is padded to match. It stands in `signoff/pending`
-  with these figures.
-- the B stepping has not been built on a routed A database since run 016:
-  run 019's range ECO stopped at its antenna check, on a net of A that its
-  detailed route had moved. The ECO now reroutes the nets that the check
-  names. Run 020, a `make signoff` from a clean checkout of 23e7600 with
-  that change, repeated run 019's A stages and repair round and was stopped
-  by the end of its session while A's sign-off and B's ECOs ran
-  (`runs/020-release.rst`).
-- `signoff run --release` has not been run on either stepping.
+- mutant 93 of sign-off's draw, the lost reset of `u_input.coord_write_enable`,
+  survives in both steppings. No test catches it yet (`runs/021-release.rst`,
+  section 7).
+- `rtl` leaves 35 of A's 37,990 compare points (36 of B's) to 20,000 random
+  cycles, not to a proof.
+
+The RTL is frozen (specification, section 14): the RTL, the port list and the
+south-edge pin order change only for a reason from a run report, a review
+case or a failing test.
 
 ## Use
 
