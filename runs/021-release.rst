@@ -145,7 +145,7 @@ last line::
 
     SIGNOFF PASS sloe_pxp: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-``lock`` passed 2 of 2 and ``record`` 18 of 18 in each. The project lists no
+``lock`` and ``record`` (18 of 18) passed in each. The project lists no
 ``[[fault]]`` and no ``[[rebuilt]]`` view, so those two checks had nothing to
 judge. For B, with ``-j 10`` from 20:40 to 21:04 on commit 64d9384, which
 adds B's figures to ``runs/signoff.csv``::
