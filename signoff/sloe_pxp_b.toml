@@ -53,11 +53,17 @@ sdc  = ["constraints/sloe_pxp_shift.sdc"]
 # Macros
 # ----------------------------------------------------------------------------
 
+# The kit's behavioural cores behind own models, which check every port in
+# core reset. The testbench gives them rst_n through the package sram_check.
 [[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+name  = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+model = ["tb/sram_check.sv", "tb/sram_1p_model.sv",
+         "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
 
 [[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+name  = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["tb/sram_check.sv", "tb/sram_2p_model.sv",
+         "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
 
 # ----------------------------------------------------------------------------
 # Scan

@@ -27,9 +27,12 @@ DIRECTED_RUNS := +test=rounding +test=range
 # Runs of the B stepping's checks that must fail on the A RTL
 BENCH_CASES := tests/cases/bench_b_on_a_rtl.txt
 
-SRAM_FILES := $(SRAM_DIR)/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+# The kit's behavioural SRAM cores behind own models, which add the core
+# reset check (sign-off's [[macro]] models)
+SRAM_FILES := tb/sram_check.sv \
+              tb/sram_1p_model.sv \
               $(SRAM_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-              $(SRAM_DIR)/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+              tb/sram_2p_model.sv \
               $(SRAM_DIR)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
 # The kit's cell models are used only where no own model stands in
@@ -50,7 +53,7 @@ VERILATOR_FLAGS := --binary --timing -j $(THREADS) --top-module sloe_pxp_tb \
 
 bench: $(BINARY)
 
-$(BINARY): $(RTL_FILES) $(BENCH_FILES) tb/bench.mk $(DESIGN)
+$(BINARY): $(RTL_FILES) $(BENCH_FILES) $(SRAM_FILES) tb/bench.mk $(DESIGN)
 	mkdir -p $(BENCH_DIR)
 	verilator $(VERILATOR_FLAGS) $(SRAM_FILES) $(CELL_FILES) $(RTL_FILES) $(BENCH_FILES) \
 	    > $(BENCH_DIR)/verilator.log 2>&1 || (tail -40 $(BENCH_DIR)/verilator.log; false)

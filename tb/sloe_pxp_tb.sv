@@ -131,6 +131,9 @@ module sloe_pxp_tb;
     longint          pair_cycle [$];
     longint          last_progress;
 
+    // Core reset for the SRAM models' check
+    always @(rst_n) sram_check::set_reset(rst_n);
+
     task automatic fail(string text);
         errors++;
         if (errors <= 20) $display("ERROR at %0t (cycle %0d): %s", $realtime, cycle, text);
@@ -364,8 +367,11 @@ module sloe_pxp_tb;
 
     task automatic end_run();
         int total;
-        total = errors + fill_errors;
+        if (sram_check::edges == 0) fail("no SRAM macro port seen in core reset");
+        total = errors + fill_errors + sram_check::errors;
         $display("FIGURE cycles %0d", cycle);
+        $display("%0d SRAM port edges in core reset, %0d with the port active",
+                 sram_check::edges, sram_check::errors);
         $display("%0d packets accepted, %0d packets checked, %0d lines filled, %0d errors",
                  packets_accepted, packets_checked, fill_lines_completed, total);
         if (total == 0 && packets_checked > 0) $display("BENCH PASS");
