@@ -794,7 +794,7 @@ module sloe_pxp_tb;
     endtask
 
     // ------------------------------------------------------------------------
-    // Run core_reset: core reset alone during a fill
+    // Run core_reset: core reset alone during a fill and in a stream of quads
     // ------------------------------------------------------------------------
 
     // Large textures at random coordinates, so nearly every lookup misses
@@ -876,9 +876,40 @@ module sloe_pxp_tb;
             raster.random_quads(4);
             wait_drained(200000);
         end
+        stream_resets();
         cold_traffic(12, 2);
         raster.read_register(ADDR_STATUS);
         wait_drained(200000);
+    endtask
+
+    // Resets in a stream of quads that use both coordinate sets, one on each
+    // of the first clk edges after a pair is taken, so that one of them meets
+    // a coordinate write
+    task automatic stream_resets();
+        bit [35:0] words [16];
+        int        start;
+
+        for (int offset = 0; offset < 4; offset++) begin
+            raster.texture(0, stimulus::descriptor($urandom, 0, 0, 0, 0, 0));
+            raster.random_colours();
+            for (int n = 0; n < 16; n++) words[n] = stimulus::random_stage(n == 1, 0, n == 1, 0, 1'b0);
+            raster.stages(words);
+            start = packets_accepted;
+            raster.random_quads(12);
+
+            // Past the configuration and the first fill
+            do @(negedge clk);
+            while (!(rast_valid && rast_ready && rast_kind == KIND_SECOND && packets_accepted >= start + 33));
+            repeat (offset) @(posedge clk);
+            core_reset_assert();
+            $display("core reset at cycle %0d, %0d clk edges after a pair", cycle, offset + 1);
+
+            raster.random_quads(1);
+            wait_cycles(12);
+            core_reset_release();
+            check_core_release();
+            wait_drained(100000);
+        end
     endtask
 
     // ------------------------------------------------------------------------
