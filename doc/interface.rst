@@ -379,6 +379,7 @@ Reset        Effect
 ``rst_n``    Clears the quads in flight, the configuration, the tags and the output. Holds
              ``rast_ready`` and ``pix_valid`` low. Cancels the fill in flight: the rest of its line
              is received and dropped up to ``fill_rsp_last``, and no new request is made before.
+             No SRAM macro is selected, so none is read or written.
 ``mrst_n``   Clears the fill channel in both clock domains and holds ``fill_req_valid`` and
              ``fill_rsp_ready`` low. The line in flight is abandoned and its tag stays invalid.
              Pairs waiting for it miss again and request it again once the channel is out of reset.

@@ -391,6 +391,17 @@ No port accepts a transfer while the logic behind it is in reset. The
 synchronous clears at the boundary between the fill engine and the channel are
 given in section 6.
 
+No SRAM macro is selected while ``rst_n`` is asserted, so none is read or
+written in a core reset. All sixteen macros are clocked by ``clk``. Their
+enables are registered in flops that ``core_rst_n`` clears asynchronously,
+except the coordinate read enable, which is the scheduler's pick and stays low
+while the scoreboard is cleared. At every rising ``clk`` edge while ``rst_n``
+is low, ``MEN``, ``WEN`` and ``BIST_EN`` of every macro port must therefore be
+low. The memory reset does not deselect the macros. During ``mrst_n`` alone the
+texel banks are read for hits, and the fill engine can still write beats that
+it has taken from the FIFO until the memory reset reaches it through its
+synchronizer. Those writes go to a line whose tag stays invalid.
+
 9.3 Modes and clock gating
 --------------------------
 
