@@ -87,6 +87,18 @@ module reset_tb;
         #(MRESET_TIME) mrst_n = 1'b1;
     end
 
+    // The SRAM models check their ports at every clk edge of the core reset,
+    // from the first, since flops with a reset are known from time 0 here
+    import sram_check::set_reset;
+    import sram_check::set_start_edges;
+
+    always @(rst_n) set_reset(rst_n);
+
+    initial begin
+        set_start_edges(0);
+        set_reset(rst_n);
+    end
+
     // ==========================================================================
     // Samples
     // ==========================================================================
@@ -233,6 +245,15 @@ module reset_tb;
                 $display("PASS gate_reset %s known whenever its valid is high (%0d samples)",
                     data_name[index], data_samples[index]);
             end
+        end
+        if (sram_check::edges == 0) begin
+            $display("FAIL gate_reset no SRAM port was checked in core reset");
+        end else if (sram_check::errors != 0) begin
+            $display("FAIL gate_reset SRAM port selected or unknown in core reset at %0d of %0d port edges",
+                sram_check::errors, sram_check::edges);
+        end else begin
+            $display("PASS gate_reset SRAM ports deselected and known at %0d port edges of core reset",
+                sram_check::edges);
         end
         if (stepping_b) begin
             if (status_packets != 1) begin

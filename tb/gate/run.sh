@@ -23,9 +23,9 @@ srams=$pdk/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 models=(
     "$cells/sg13g2_stdcell.v"
     "$cells/sg13g2_udp.v"
-    "$srams/RM_IHPSG13_1P_256x32_c2_bm_bist.v"
+    "tb/sram_1p_model.sv"
     "$srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
-    "$srams/RM_IHPSG13_2P_256x32_c2_bm_bist.v"
+    "tb/sram_2p_model.sv"
     "$srams/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
 )
 
@@ -84,7 +84,8 @@ build() {
     fi
 
     start=$(date +%s.%N)
-    if ! timeout 600 iverilog -g2012 -DFUNCTIONAL -s "$top" -o "$dir/$top.vvp" \
+    # The SRAM check package goes ahead of the bench that sets it
+    if ! timeout 600 iverilog -g2012 -DFUNCTIONAL -s "$top" -o "$dir/$top.vvp" tb/sram_check.sv \
             "$bench" tb/gate/flop_delay.v "$dir/netlist_sim.v" "${models[@]}" >"$dir/compile.log" 2>&1; then
         reason="iverilog failed, see $dir/compile.log"
         return 1
@@ -179,10 +180,10 @@ reset() {
         return 1
     fi
     # The B stepping adds a STATUS read after the reset
-    local verdicts=6
+    local verdicts=7
     case $stepping in
         a|A) ;;
-        b|B) verdicts=7 ;;
+        b|B) verdicts=8 ;;
         *)
             echo "FAIL gate_reset unknown stepping $stepping"
             return 1
@@ -198,10 +199,10 @@ reset() {
         return 1
     fi
     if grep -q "^FAIL" "$dir/simulation.log" || [ "$(grep -c "^PASS gate_reset" "$dir/simulation.log")" -ne "$verdicts" ]; then
-        echo "FAIL gate_reset outputs unknown after reset, see $dir/simulation.log"
+        echo "FAIL gate_reset outputs unknown after reset or SRAM ports active in it, see $dir/simulation.log"
         return 1
     fi
-    echo "PASS gate_reset every control output known after reset" \
+    echo "PASS gate_reset every control output known after reset, SRAM ports idle in it" \
         "(netlist $netlist_time s, compile $compile_time s, simulation $simulation_time s)"
 }
 
@@ -214,6 +215,7 @@ cases=(
     "gate_scan_swapped      scan  a FAIL gate_scan chain 2 mismatch"
     "gate_scan_open         scan  a FAIL gate_scan chain 5 mismatch"
     "gate_reset_open        reset a FAIL gate_reset fill_rsp_ready is x"
+    "gate_reset_sram_select reset a FAIL gate_reset SRAM port selected or unknown in core reset"
     "gate_reset_status_held reset b FAIL gate_reset STATUS read is"
 )
 
