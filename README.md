@@ -65,13 +65,15 @@ seven levels that the register tree is padded to match. It stands in
 `signoff/pending` with these figures. Setup, hold and clock-pin slew are met
 with it at every corner.
 
-Other weaknesses that are known and open:
+Another weakness is known and open: `rtl` leaves 35 of A's 37,990 compare
+points (36 of B's) to 20,000 random cycles, not to a proof.
 
-- mutant 93 of sign-off's draw, the lost reset of `u_input.coord_write_enable`,
-  survives in both steppings. No test catches it yet (`runs/021-release.rst`,
-  section 7).
-- `rtl` leaves 35 of A's 37,990 compare points (36 of B's) to 20,000 random
-  cycles, not to a proof.
+Mutant 93 of sign-off's draw, the lost reset of `u_input.coord_write_enable`,
+survived in both steppings of run 021 (run 021 record, section 7).
+The testbench's SRAM models now check every macro port at each `clk` edge of
+a core reset (specification, section 9.2), and sign-off's `mutants` catches
+it in A and B in the `mem_reset` run, 20 of 20 control mutants caught. This
+was run on the function checks alone, not yet in a whole `make signoff`.
 
 The RTL is frozen (specification, section 14): the RTL, the port list and the
 south-edge pin order change only for a reason from a run report, a review
