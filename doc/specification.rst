@@ -397,10 +397,9 @@ enables are registered in flops that ``core_rst_n`` clears asynchronously,
 except the coordinate read enable, which is the scheduler's pick and stays low
 while the scoreboard is cleared. At every rising ``clk`` edge while ``rst_n``
 is low, ``MEN``, ``WEN`` and ``BIST_EN`` of every macro port must therefore be
-low. The memory reset does not deselect the macros. During ``mrst_n`` alone the
-texel banks are read for hits, and the fill engine can still write beats that
-it has taken from the FIFO until the memory reset reaches it through its
-synchronizer. Those writes go to a line whose tag stays invalid.
+low. The memory reset does not deselect the macros, and during ``mrst_n``
+alone the texel banks are still read for hits. What the texel banks see while
+``mrst_n`` alone is asserted is not checked by the testbench.
 
 9.3 Modes and clock gating
 --------------------------
