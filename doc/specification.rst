@@ -509,22 +509,65 @@ TopMetal1   Vertical    Stripes over the whole core
 TopMetal2   Horizontal  Stripes over the whole core
 ==========  ==========  ===============================================================
 
-The ``clk`` tree is built from the south edge with clusters of at most 8,
-because the kit's fanout limit of 8 applies to clocks too, and the macros'
-clock pins are on the register tree. The tree builder would give the SRAM
-clock pins a tree of their own, so they are taken off ``clk`` while the tree
-is built. Each is then driven by a buffer beside its macro, fed from the
-input net of the nearest leaf buffer of the ungated register tree on the same
-side of every macro row.
+The ``clk`` tree is a designed structure of equal stages. Every register
+clock pin, spare flops included, and every SRAM clock pin sits seven cells
+below the port, as the following table shows. Each driver stands amid its
+loads and drives at most eight of them, because the kit's fanout limit of 8
+applies to clocks too.
 
-Macros block Metal1 to Metal4, so a clock net with pins on both sides of a
-macro row is routed round the row through a channel. Before the tree is built,
-the registers of each clock gate are therefore grouped by the slab between
-macro rows that holds them, and then into groups of at most 16. The gate is
-copied for each group and placed amid it, and after the tree is built each
-gate is moved beside the first buffer of its branch. Clock nets above the
-leaves are routed on Metal4 and Metal5. The ``mclk`` tree is a small one in
-the south-east corner.
+=========  ============================  ==============================================================
+Stage      Cell                          Loads
+=========  ============================  ==============================================================
+Port       ``sg13g2_buf_16``             The root, from the ``clk`` pin on the south edge
+Root       ``sg13g2_buf_16``             Four quadrant taps, one for each quarter of the units
+Quadrant   ``sg13g2_buf_16``             Eight region taps
+Region     ``sg13g2_buf_16``             Up to eight local taps
+Local      ``sg13g2_buf_8``              Up to eight units
+Unit       Clock gate or ``buf_2``       The leaves of up to 16 registers within one band, 250 um across
+Leaf       ``sg13g2_buf_4``              Up to eight registers, or one SRAM clock pin (``sg13g2_buf_8``)
+=========  ============================  ==============================================================
+
+A unit is a clock gate over its own registers, or on the ungated side a
+matching buffer with the same load, so a gated register has the same number
+of stages as an ungated one and neither side is padded to match the other.
+A gate with more than 16 registers, or with registers more than 250 um apart
+or in more than one band, is copied for each group. The gate is weak, so its
+leaves stand beside it and the wires to the registers hang on the leaves.
+
+Macros block Metal1 to Metal4, and Metal4 is the only vertical layer below the
+power grid, so a clock wire crosses a macro row only beside its macros. Region
+and local taps therefore keep to one band where the counts allow it, which
+leaves the row crossings to the root and quadrant nets. Clock nets above the
+leaves are routed on Metal4 and Metal5.
+
+The following table derives the latest arrival from the kit's slow-corner
+Liberty, with an input slew of 0.15 ns and 0.241 fF/um of clock wire. The
+wire's own delay is added from the layer values of the flow (0.46 ohm/um).
+
+==============================  ===============================================  ===========
+Stage                           Load                                             Delay
+==============================  ===============================================  ===========
+Port and root, ``buf_16``       About 1.5 mm of wire and four ``buf_16``         0.30 ns
+Root to quadrant wire           About 1 mm, Elmore delay                         0.10 ns
+Quadrant, ``buf_16``            About 1.5 mm of wire and eight ``buf_16``        0.30 ns
+Region, ``buf_16``              About 1 mm of wire and eight ``buf_8``           0.25 ns
+Local, ``buf_8``                About 300 um of wire and eight unit inputs       0.21 ns
+Unit, clock gate                Two ``buf_4`` beside it                          0.21 ns
+Unit, ``buf_2``                 Two ``buf_4`` beside it                          0.17 ns
+Leaf, ``buf_4``                 60 um of wire and eight register clock pins      0.23 ns
+Port pin and wire                                                                0.07 ns
+Latest sink                     Sum over the gated path                          1.97 ns
+==============================  ===============================================  ===========
+
+The structure leaves 0.5 ns of the 2.5 ns insertion limit for the longer nets
+of the sparse regions near the macros. The stages match by construction, so
+the spread comes from the lengths of the nets at each level. After the tree
+is built, each pass of the balance times the sinks on a global route and
+steps the drivers of one level (region, local, unit, then the ungated leaves)
+one size up or down towards the median arrival. A last trim puts a delay cell
+ahead of a leaf only where it still arrives more than 0.28 ns before the
+latest one. The ``mclk`` tree is a small one built by the tree builder in the
+south-east corner.
 
 10.4 Spare cells
 ----------------

@@ -112,23 +112,21 @@ export POST_DETAIL_PLACE_TCL  = $(SLOE_ROOT)/flow/place_repair.tcl
 # Clock tree
 # ==============================================================================
 
+# clk gets a tree of equal stages built in the hook before the stock step
+# (flow/cts_tree.tcl), and the stock tree builder builds mclk alone. A unit
+# is a clock gate, or a matching buffer, over the registers within 250 um of
+# one band between macro rows, and its leaves split them eight to a buffer.
+export SLOE_UNIT_SPAN         = 250
+export SLOE_LEAF_SPAN         = 0
 export CTS_CLUSTER_SIZE       = 8
-# The first routed tree had about 25 levels on the longest branch, most of
-# them repeaters every 100 um, and missed the insertion limit by 2 ns. At
-# 350 um the register tree has 7 or 8 buffers on a path, 4 or 5 fewer than at
-# 200 um, and arrives 0.4 ns sooner. At 500 um the gated branches were later.
 export CTS_BUF_DISTANCE       = 350
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(SLOE_ROOT)/flow/cts_prepare.tcl
 
-# The tree builder puts the clock gates on a tree of their own and by
-# default groups them four to a buffer over up to 1.4 mm. Groups are kept
-# within 200 um. The stock script takes CTS_ARGS in place of its own list.
-export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
+# The stock script takes CTS_ARGS in place of its own list.
+export CTS_ARGS               = -clk_nets mclk -sink_clustering_enable -repair_clock_nets \
                                 -sink_clustering_size $(CTS_CLUSTER_SIZE) \
-                                -distance_between_buffers $(CTS_BUF_DISTANCE) \
-                                -macro_clustering_size 4 \
-                                -macro_clustering_max_diameter 200
+                                -distance_between_buffers $(CTS_BUF_DISTANCE)
 export POST_CTS_TCL           = $(SLOE_ROOT)/flow/cts.tcl
 export HOLD_SLACK_MARGIN      = 0.05
 

@@ -37,19 +37,23 @@ puts "cts_prepare: [llength $::sram_clock_pins] SRAM clock pins off clk"
 # rows that holds them, and a gate with registers in more than one slab is
 # copied for each.
 set gate_limit 16
+set gate_span [expr {$::env(SLOE_UNIT_SPAN) * [[ord::get_db_block] getDbUnitsPerMicron]}]
 
-proc sloe_split_groups {loads limit} {
-    if {[llength $loads] <= $limit} {
+proc sloe_split_groups {loads limit {span 0}} {
+    if {[llength $loads] <= 1} {
         return [list $loads]
     }
     set xs [lmap item $loads {lindex $item 1}]
     set ys [lmap item $loads {lindex $item 2}]
     set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $loads] <= $limit && ($span == 0 || $width + $height <= $span)} {
+        return [list $loads]
+    }
     set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $loads]
     set half [expr {[llength $sorted] / 2}]
-    return [concat [sloe_split_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-        [sloe_split_groups [lrange $sorted $half end] $limit]]
+    return [concat [sloe_split_groups [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+        [sloe_split_groups [lrange $sorted $half end] $limit $span]]
 }
 
 set block [ord::get_db_block]
@@ -107,7 +111,7 @@ foreach gate [$block getInsts] {
     }
     set groups {}
     dict for {slab loads} $slabs {
-        lappend groups {*}[sloe_split_groups $loads $gate_limit]
+        lappend groups {*}[sloe_split_groups $loads $gate_limit $gate_span]
     }
     if {[llength $groups] <= 1} {
         continue
@@ -149,3 +153,5 @@ foreach gate [$block getInsts] {
     incr split
 }
 puts "cts_prepare: $split clock gates copied into $copies more"
+
+source $::env(SLOE_ROOT)/flow/cts_tree.tcl

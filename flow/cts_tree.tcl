@@ -1,252 +1,301 @@
 # ==============================================================================
-# cts_tree.tcl                          Clock tree fixes after TritonCTS
+# cts_tree.tcl                          Designed clk tree of equal stages
 # ==============================================================================
+
+# Every clk sink sits seven cells below the port: the port buffer, the root,
+# the quadrant and region taps, the local tap, a unit driver and a leaf. A
+# unit driver is a clock gate, or on the ungated side a matching buffer with
+# the same load, so no branch is padded. Each driver stands amid its loads.
+# The derivation is in the clocking section of the specification.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
 
-# Leaf buffers of the ungated tree
-# The walk follows buffers only, so the branches behind the clock gates are
-# left out and no SRAM lands on a gated clock.
-set leaves {}
-set nets [list [list [[$block findBTerm clk] getNet] 0]]
-while {[llength $nets]} {
-    set nets [lassign $nets item]
-    lassign $item net depth
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-            continue
+# ==============================================================================
+# Cells
+# ==============================================================================
+
+set tree_cells [dict create \
+    port   sg13g2_buf_16 \
+    root   sg13g2_buf_16 \
+    tap    sg13g2_buf_16 \
+    local  sg13g2_buf_8  \
+    unit   sg13g2_buf_2  \
+    leaf   sg13g2_buf_4  \
+    sram   sg13g2_buf_8]
+set ::tree_cells $tree_cells
+set leaf_limit 8
+set unit_limit 16
+set local_limit 8
+set leaf_span [expr {$::env(SLOE_LEAF_SPAN) * $dbu}]
+set unit_span [expr {$::env(SLOE_UNIT_SPAN) * $dbu}]
+
+# ==============================================================================
+# Placement helpers
+# ==============================================================================
+
+# Macro outlines with a margin, for drivers whose load centre falls on one
+set macro_boxes {}
+set margin [expr {4 * $dbu}]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+            [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    }
+}
+
+# The flow sources this file inside a procedure, so the procedures below
+# find these as globals.
+set ::macro_boxes $macro_boxes
+set ::core $core
+set ::block $block
+
+proc sloe_free_point {x y} {
+    global macro_boxes core
+    set x [expr {max([$core xMin] + 4000, min([$core xMax] - 20000, $x))}]
+    set y [expr {max([$core yMin] + 4000, min([$core yMax] - 8000, $y))}]
+    foreach box $macro_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+            set moves [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+                [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+            lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
         }
-        set inst [$iterm getInst]
-        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-            continue
-        }
-        set first [$inst getFirstOutput]
-        set output [expr {$first eq "NULL" ? "NULL" : [$first getNet]}]
-        if {$output eq "NULL"} {
-            continue
-        }
-        set leaf 0
-        foreach load [$output getITerms] {
-            if {[$load isInputSignal] && ![string match sg13g2_buf_* [[[$load getInst] getMaster] getName]]
-                && ![string match sg13g2_*lgcp* [[[$load getInst] getMaster] getName]]} {
-                set leaf 1
+    }
+    return [list $x $y]
+}
+
+proc sloe_centre {items} {
+    set sum_x 0
+    set sum_y 0
+    foreach item $items {
+        incr sum_x [lindex $item 1]
+        incr sum_y [lindex $item 2]
+    }
+    return [list [expr {$sum_x / [llength $items]}] [expr {$sum_y / [llength $items]}]]
+}
+
+# Split into exactly count groups of near-equal size, halving along the
+# longer side of the box each time. Where the items lie on both sides of a
+# macro row, the cut follows the row if that keeps the halves within a fifth
+# of even, so that no net below has to cross the row. The count of groups on
+# each side follows its share of the items.
+proc sloe_split_count {items count {capacity 0}} {
+    if {$count <= 1 || [llength $items] <= 1} {
+        return [list $items]
+    }
+    set total [llength $items]
+    set low [expr {$count / 2}]
+    set half [expr {$total * $low / $count}]
+
+    set rising [lsort -integer -index 2 $items]
+    set best_error [expr {$capacity ? 0.2 : 0}]
+    set previous [sloe_slab [lindex $rising 0 2]]
+    for {set index 1} {$index < $total} {incr index} {
+        set slab [sloe_slab [lindex $rising $index 2]]
+        set share [expr {max(1, min($count - 1, round(double($count) * $index / $total)))}]
+        if {$slab != $previous && ($capacity == 0
+                || $index <= $share * $capacity && $total - $index <= ($count - $share) * $capacity)} {
+            set error [expr {abs(double($index) / $total - double($low) / $count)}]
+            if {$error < $best_error} {
+                set best_error $error
+                set half $index
             }
         }
-        if {$leaf} {
-            lappend leaves [list $inst [expr {$depth + 1}]]
-        }
-        lappend nets [list $output [expr {$depth + 1}]]
+        set previous $slab
     }
+    if {$capacity && $best_error < 0.2} {
+        set sorted $rising
+        set low [expr {max(1, min($count - 1, round(double($count) * $half / $total)))}]
+    } else {
+        set xs [lmap item $items {lindex $item 1}]
+        set ys [lmap item $items {lindex $item 2}]
+        set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+        set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $items]
+    }
+    return [concat [sloe_split_count [lrange $sorted 0 [expr {$half - 1}]] $low $capacity] \
+        [sloe_split_count [lrange $sorted $half end] [expr {$count - $low}] $capacity]]
 }
 
-# Most leaves sit at one depth. A leaf higher up feeds its registers early,
-# and an SRAM hung there was clocked 0.39 ns ahead of every register.
-set counts [dict create]
-foreach item $leaves {
-    dict incr counts [lindex $item 1]
-}
-set common [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
-puts "cts_tree: [llength $leaves] leaf buffers on the ungated tree, most at depth $common"
-
-# One buffer per SRAM clock pin
-# The buffer is driven from the input net of the nearest leaf buffer at the
-# common depth whose fanout stays below 8, so the pin sits at the depth of
-# the registers.
-set clock_master [[ord::get_db] findMaster sg13g2_buf_16]
-set index 0
-foreach name $::sram_clock_pins {
-    set pin [$block findITerm $name]
-    lassign [$pin getAvgXY] found x y
-
-    # Just outside the macro edge nearest the pin
-    set box [[$pin getInst] getBBox]
-    set y [expr {$y - [$box yMin] < [$box yMax] - $y ? [$box yMin] - 4 * $dbu : [$box yMax] + 4 * $dbu}]
-
-    # Only leaves on the same side of every macro row, to keep the feed out of
-    # a detour round the row
-    set slab [sloe_slab $y]
-    set best ""
-    set best_distance 1e30
-    foreach item $leaves {
-        lassign $item leaf depth
-        set feed [[$leaf findITerm A] getNet]
-        if {$depth != $common || [llength [$feed getITerms]] > 8} {
-            continue
-        }
-        lassign [$leaf getLocation] leaf_x leaf_y
-        if {[sloe_slab $leaf_y] != $slab} {
-            continue
-        }
-        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-        if {$distance < $best_distance} {
-            set best $feed
-            set best_distance $distance
-        }
-    }
-    if {$best eq ""} {
-        error "cts_tree: no leaf buffer in the slab of $name"
-    }
-
-    set buffer [odb::dbInst_create $block $clock_master clkbuf_sram_$index]
-    set net [odb::dbNet_create $block clknet_sram_$index]
+set ::buffer_count 0
+proc sloe_driver {role name input x y} {
+    global block tree_cells buffer_count
+    set master [[ord::get_db] findMaster [dict get $tree_cells $role]]
+    set inst [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block ${name}_out]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect $best
-    [$buffer findITerm X] connect $net
-    $pin connect $net
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    $buffer setSourceType TIMING
-    puts [format "cts_tree: %s from %s, %.0f um" $name [$best getName] [expr {$best_distance / double($dbu)}]]
-    incr index
+    [$inst findITerm A] connect $input
+    [$inst findITerm X] connect $net
+    lassign [sloe_free_point $x $y] x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    $inst setSourceType TIMING
+    incr buffer_count
+    return $net
 }
 
-# Clock buffers above fanout 8
-# A buffer with more than 8 loads is split into as many copies on the same
-# input as 8 loads per copy need, and the loads are divided along the longer
-# side of the net. Each copy is placed amid its own loads, except behind a
-# clock gate. There the copies stay beside the original buffer, because long
-# wires on the weak gate output made one gated branch 0.33 ns later.
-set copies 0
-foreach inst [$block getInsts] {
-    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-        continue
+proc sloe_reconnect {items net} {
+    foreach item $items {
+        set iterm [lindex $item 0]
+        $iterm disconnect
+        $iterm connect $net
     }
-    set first [$inst getFirstOutput]
-    if {$first eq "NULL"} {
-        continue
-    }
-    set output [$first getNet]
-    if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} {
-        continue
-    }
-    set loads {}
-    foreach load [$output getITerms] {
-        if {[$load isInputSignal]} {
-            lassign [$load getAvgXY] found load_x load_y
-            lappend loads [list $load $load_x $load_y]
-        }
-    }
-    if {[llength $loads] <= 8} {
-        continue
-    }
-    set box [$output getTermBBox]
-    set axis [expr {[$box dx] >= [$box dy] ? 1 : 2}]
-    set loads [lsort -integer -index $axis $loads]
-    set feed [[$inst findITerm A] getNet]
-    if {$feed eq "NULL"} {
-        continue
-    }
-    set driver [$feed getFirstOutput]
-    set gated [expr {$driver ne "NULL" && [string match sg13g2_*lgcp* [[[$driver getInst] getMaster] getName]]}]
-    set groups [expr {([llength $loads] + 7) / 8}]
-    set size [expr {([llength $loads] + $groups - 1) / $groups}]
-    for {set group 1} {$group < $groups} {incr group} {
-        set moved [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
-        set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_copy$group]
-        set net [odb::dbNet_create $block [$output getName]_copy$group]
-        $net setSigType CLOCK
-        [$copy findITerm A] connect $feed
-        [$copy findITerm X] connect $net
-        set sum_x 0
-        set sum_y 0
-        foreach item $moved {
-            lassign $item load load_x load_y
-            $load disconnect
-            $load connect $net
-            incr sum_x $load_x
-            incr sum_y $load_y
-        }
-        if {$gated} {
-            lassign [$inst getLocation] x y
-        } else {
-            set x [expr {$sum_x / [llength $moved]}]
-            set y [expr {$sum_y / [llength $moved]}]
-        }
-        $copy setLocation $x $y
-        $copy setPlacementStatus PLACED
-        $copy setSourceType TIMING
-        incr copies
-    }
-    puts "cts_tree: [$inst getName] split $groups ways, [llength $loads] loads"
 }
 
-# Clock gates beside their branch
-# The tree builder puts a gated branch's first buffer amid the branch's
-# registers and leaves the gate where it was placed, so the weak gate output
-# drove up to 190 um of wire in run 016. The gate is moved beside that buffer,
-# and the long wire is on the gate's input, which a tree buffer drives.
-set gates_moved 0
-foreach gate [$block getInsts] {
-    if {![string match sg13g2_*lgcp* [[$gate getMaster] getName]]} {
+proc sloe_pin_item {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    return [list $iterm $x $y]
+}
+
+# ==============================================================================
+# Sinks
+# ==============================================================================
+
+set clock_net [[$block findBTerm clk] getNet]
+set gates {}
+set ungated {}
+foreach iterm [$clock_net getITerms] {
+    if {![$iterm isInputSignal]} {
         continue
     }
+    if {[string match sg13g2_*lgcp* [[[$iterm getInst] getMaster] getName]]} {
+        lappend gates [$iterm getInst]
+    } else {
+        lappend ungated [sloe_pin_item $iterm]
+    }
+}
+puts "cts_tree: [llength $ungated] ungated sinks, [llength $gates] clock gates, [llength $::sram_clock_pins] SRAM clock pins"
+
+# ==============================================================================
+# Units and leaves
+# ==============================================================================
+
+# A unit is one driver and the leaves below it. Its input pin, with the
+# position of its driver, is an item for the taps above.
+set units {}
+set leaf_index 0
+
+# Gated units
+# The gate is weak, so its leaves stand beside it and the wires to the
+# registers hang on the leaves.
+foreach gate $gates {
     set output [[$gate findITerm GCLK] getNet]
-    if {$output eq "NULL"} {
-        continue
-    }
     set loads {}
     foreach iterm [$output getITerms] {
         if {[$iterm isInputSignal]} {
-            lappend loads [$iterm getInst]
+            lappend loads [sloe_pin_item $iterm]
         }
     }
-    if {[llength $loads] != 1 || ![string match sg13g2_buf_* [[[lindex $loads 0] getMaster] getName]]} {
-        continue
+    lassign [sloe_free_point {*}[sloe_centre $loads]] x y
+    foreach group [sloe_split_groups $loads $leaf_limit $leaf_span] {
+        set net [sloe_driver leaf clkbuf_leaf_$leaf_index $output $x $y]
+        sloe_reconnect $group $net
+        incr leaf_index
     }
-    lassign [[lindex $loads 0] getLocation] x y
-    lassign [$gate getLocation] gate_x gate_y
-    if {abs($x - $gate_x) + abs($y - $gate_y) > 20 * $dbu} {
-        $gate setLocation [expr {$x - [[$gate getMaster] getWidth]}] $y
-        incr gates_moved
-    }
+    $gate setLocation [expr {$x - [[$gate getMaster] getWidth]}] $y
+    lappend units [list [$gate findITerm CLK] $x $y]
 }
-puts "cts_tree: $gates_moved clock gates moved beside their first buffer"
 
-# Leaf buffers onto their registers
-# TritonCTS leaves some leaf buffers at their branch point, up to several
-# hundred microns from the registers, and the register clock pins then see
-# over 150 ps of slew. Such a buffer is moved to the middle of its loads, so
-# the long wire is on its input and the clock pins get a sharp edge.
-set moves 0
-foreach inst [$block getInsts] {
-    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-        continue
-    }
-    set first [$inst getFirstOutput]
-    if {$first eq "NULL"} {
-        continue
-    }
-    set output [$first getNet]
-    if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} {
-        continue
-    }
-    set sum_x 0
-    set sum_y 0
-    set count 0
-    foreach load [$output getITerms] {
-        if {![$load isInputSignal]} {
-            continue
+# Ungated units: a matching buffer and its leaves, within one slab
+set slabs [dict create]
+foreach item $ungated {
+    dict lappend slabs [sloe_slab [lindex $item 2]] $item
+}
+set unit_index 0
+set spare_net [odb::dbNet_create $block clknet_unbuilt]
+dict for {slab loads} $slabs {
+    foreach group [sloe_split_groups $loads $unit_limit $unit_span] {
+        lassign [sloe_centre $group] x y
+        set unit_net [sloe_driver unit clkbuf_unit_$unit_index $spare_net $x $y]
+        set unit_inst [[$unit_net getFirstOutput] getInst]
+        foreach leaves [sloe_split_groups $group $leaf_limit $leaf_span] {
+            set net [sloe_driver leaf clkbuf_leaf_$leaf_index $unit_net $x $y]
+            sloe_reconnect $leaves $net
+            incr leaf_index
         }
-        set master [[$load getInst] getMaster]
-        if {[string match sg13g2_buf_* [$master getName]] || [$master isBlock]} {
-            set count 0
-            break
-        }
-        lassign [$load getAvgXY] found load_x load_y
-        incr sum_x $load_x
-        incr sum_y $load_y
-        incr count
-    }
-    if {!$count} {
-        continue
-    }
-    set center_x [expr {$sum_x / $count}]
-    set center_y [expr {$sum_y / $count}]
-    lassign [$inst getLocation] x y
-    if {abs($center_x - $x) + abs($center_y - $y) > 60 * $dbu} {
-        $inst setLocation $center_x $center_y
-        incr moves
+        [$unit_inst findITerm A] disconnect
+        lassign [$unit_inst getLocation] x y
+        lappend units [list [$unit_inst findITerm A] $x $y]
+        incr unit_index
     }
 }
-puts "cts_tree: $moves leaf buffers moved onto their loads"
+
+# SRAM units: a matching buffer and one strong leaf beside the clock pin
+set sram_index 0
+foreach name $::sram_clock_pins {
+    set pin [$block findITerm $name]
+    lassign [$pin getAvgXY] found x y
+    set box [[$pin getInst] getBBox]
+    set y [expr {$y - [$box yMin] < [$box yMax] - $y ? [$box yMin] - 6 * $dbu : [$box yMax] + 6 * $dbu}]
+    set unit_net [sloe_driver unit clkbuf_sram_unit_$sram_index $spare_net $x $y]
+    set unit_inst [[$unit_net getFirstOutput] getInst]
+    set net [sloe_driver sram clkbuf_sram_$sram_index $unit_net $x $y]
+    $pin connect $net
+    [$unit_inst findITerm A] disconnect
+    lassign [$unit_inst getLocation] x y
+    lappend units [list [$unit_inst findITerm A] $x $y]
+    incr sram_index
+}
+odb::dbNet_destroy $spare_net
+puts "cts_tree: [llength $units] units ($unit_index ungated, $sram_index SRAM), $leaf_index leaves"
+
+# ==============================================================================
+# Taps
+# ==============================================================================
+
+# Local taps take up to local_limit units. Above them the root splits four
+# ways into quadrants and each quadrant into regions, whatever the count of
+# local taps, so every sink sees the same stages. Regions and local taps
+# follow the macro rows where they can (see sloe_split_count), because a
+# vertical wire crosses a row only beside its macros.
+set locals 1
+while {[llength $units] > $locals * $local_limit} {
+    set locals [expr {$locals * 2}]
+}
+set per_quadrant [expr {$locals > 16 * 8 ? 8 : 4}]
+set per_region [expr {$locals / 4 / $per_quadrant}]
+if {$per_region < 1 || $per_region > 8} {
+    error "cts_tree: $locals local taps do not fit four quadrants of $per_quadrant regions of at most eight"
+}
+
+set port_net [[$block findBTerm clk] getNet]
+set port_box [[$block findBTerm clk] getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set root_input [sloe_driver port clkbuf_port_clk $port_net $port_x [expr {[$core yMin] + 2 * $dbu}]]
+
+lassign [sloe_centre $units] x y
+set root_net [sloe_driver root clkbuf_root $root_input $x $y]
+set quadrant 0
+set region_index 0
+set local_index 0
+foreach quarter [sloe_split_count $units 4] {
+    lassign [sloe_centre $quarter] x y
+    set quarter_net [sloe_driver tap clkbuf_quadrant_$quadrant $root_net $x $y]
+    foreach region [sloe_split_count $quarter $per_quadrant [expr {$per_region * $local_limit}]] {
+        lassign [sloe_centre $region] x y
+        set region_net [sloe_driver tap clkbuf_region_$region_index $quarter_net $x $y]
+        foreach group [sloe_split_count $region $per_region $local_limit] {
+            if {[llength $group] > $local_limit} {
+                error "cts_tree: [llength $group] units on local tap $local_index"
+            }
+            lassign [sloe_centre $group] x y
+            set local_net [sloe_driver local clkbuf_local_$local_index $region_net $x $y]
+            foreach item $group {
+                [lindex $item 0] disconnect
+                [lindex $item 0] connect $local_net
+            }
+            incr local_index
+        }
+        incr region_index
+    }
+    incr quadrant
+}
+foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "clkbuf_port_clk"} {
+        error "cts_tree: [[$iterm getInst] getName] is still on the clk port"
+    }
+}
+puts "cts_tree: 4 quadrants, $region_index regions, $local_index local taps, $::buffer_count buffers"

@@ -2,16 +2,15 @@
 # cts_trim.tcl                          Delay cells ahead of early clock leaves
 # ==============================================================================
 
-# The tree builder balances the gated branches against the register tree only
-# coarsely: on run 016's floorplan its leaves spread over 0.5 to 0.65 ns with
-# placement parasitics, against the specification's skew limit of 0.35 ns.
-# Each leaf of clk, the net that drives register or SRAM clock pins, is timed
-# here, and a delay cell is put ahead of the driver of every leaf that arrives
-# more than trim_tolerance before the latest one. Only early leaves are
-# delayed, so the insertion delay does not grow. The delay of each cell type
-# is taken from the previous pass, since it depends on the leaf driver's input.
-set trim_tolerance 0.10
-set trim_passes    5
+# The tree has the same stages to every sink and its drive strengths are
+# balanced, but a few leaves with short nets stay early. Each leaf of clk,
+# the net that drives register or SRAM clock pins, is timed here, and a delay
+# cell is put ahead of the driver of every leaf that arrives more than
+# trim_tolerance before the latest one. Only early leaves are delayed, so the
+# insertion delay does not grow. The delay of each cell type is taken from
+# the previous pass, since it depends on the leaf driver's input.
+set trim_tolerance 0.28
+set trim_passes    3
 set trim_cells     {sg13g2_buf_2 0.12 sg13g2_dlygate4sd1_1 0.25 sg13g2_dlygate4sd2_1 0.45 sg13g2_dlygate4sd3_1 0.75}
 
 set block [ord::get_db_block]
