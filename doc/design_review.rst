@@ -9,7 +9,9 @@ and floorplan, recomputed its budgets, and reported only faults that they could
 show with a failing case (O for ordinary operation, E for limits and errors, B
 for budgets). A second reading of the plan added five cases (R), each of which
 was taken through the design as built. F marks a fault of the plan that the
-layout found later. The fixes are part of the sloe-pxp specification.
+layout found later. The designed ``clk`` tree of section 10.3 was read in the
+same way before its first whole build, with its cases worked on trial
+databases of it (C). The fixes are part of the sloe-pxp specification.
 
 The following table gives each finding with its failing case, its severity,
 the fix or the reason for none, and the testbench run, flow check or protocol
@@ -246,3 +248,22 @@ model that covers it.
      - A copy of run 019's database: 0 antenna and 0 routing violations after
        one pass. Run 021, a whole B build: the same net over the rules, cleared
        in one pass
+   * - C1
+     - The project's clock check stopped with EST-0005 on the tree stage's
+       own database, which holds route guides but no routes, so the tree
+       could be judged on trial databases only.
+     - Minor
+     - The check routes such a database again with the routing stage's
+       layers and capacities before it estimates the parasitics.
+     - The check on run 022's tree stage (``clk`` 2.008 to 2.292 ns, PASS) and
+       on run 021's (3.029 ns and 0.491 ns, FAIL)
+   * - C3
+     - The derivation table of section 10.3 summed to 1.67 ns and stated
+       1.97 ns, and left out the wires between the quadrant, region and local
+       taps, which the trial timed at 0.42 to 0.55 ns and 0.31 to 0.45 ns.
+     - Minor
+     - Each stage is timed at the load of its net's wire and pins, with the
+       slew of the stage above and the wire's Elmore delay. The path sums to
+       2.27 ns and leaves about 0.2 ns of the limit.
+     - Specification, section 10.3, against the tree stage's latest sink at
+       2.292 ns

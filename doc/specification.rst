@@ -541,33 +541,36 @@ leaves the row crossings to the root and quadrant nets. Clock nets above the
 leaves are routed on Metal4 and Metal5.
 
 The following table derives the latest arrival from the kit's slow-corner
-Liberty, with an input slew of 0.15 ns and 0.241 fF/um of clock wire. The
-wire's own delay is added from the layer values of the flow (0.46 ohm/um).
+Liberty. Each driver is timed at the load of its loads' pins and its net's
+wire (0.241 fF/um), with the output slew of the stage above, and the wire to
+its farthest load adds its Elmore delay at 0.46 ohm/um. The wire lengths are
+those of a typical net of each level on the present floorplan.
 
-==============================  ===============================================  ===========
-Stage                           Load                                             Delay
-==============================  ===============================================  ===========
-Port and root, ``buf_16``       About 1.5 mm of wire and four ``buf_16``         0.30 ns
-Root to quadrant wire           About 1 mm, Elmore delay                         0.10 ns
-Quadrant, ``buf_16``            About 1.5 mm of wire and eight ``buf_16``        0.30 ns
-Region, ``buf_16``              About 1 mm of wire and eight ``buf_8``           0.25 ns
-Local, ``buf_8``                About 300 um of wire and eight unit inputs       0.21 ns
-Unit, clock gate                Two ``buf_4`` beside it                          0.21 ns
-Unit, ``buf_2``                 Two ``buf_4`` beside it                          0.17 ns
-Leaf, ``buf_4``                 60 um of wire and eight register clock pins      0.23 ns
-Port pin and wire                                                                0.07 ns
-Latest sink                     Sum over the gated path                          1.97 ns
-==============================  ===============================================  ===========
+====================  =========================================  =========  =========  ==========
+Stage                 Net                                        Load       Cell       Wire
+====================  =========================================  =========  =========  ==========
+Port, ``buf_16``      800 um to the root                         209 fF     0.215 ns   0.041 ns
+Root, ``buf_16``      2,800 um to four quadrant taps             738 fF     0.345 ns   0.032 ns
+Quadrant, ``buf_16``  3,000 um to eight region taps              850 fF     0.453 ns   0.024 ns
+Region, ``buf_16``    1,800 um to eight local taps               498 fF     0.371 ns   0.010 ns
+Local, ``buf_8``      500 um to six clock gates                  148 fF     0.266 ns   0.002 ns
+Unit, clock gate      Two leaves beside it                       9 fF       0.204 ns
+Leaf, ``buf_4``       250 um to eight scan flops                 82 fF      0.230 ns   0.001 ns
+====================  =========================================  =========  =========  ==========
 
-The structure leaves 0.5 ns of the 2.5 ns insertion limit for the longer nets
-of the sparse regions near the macros. The stages match by construction, so
-the spread comes from the lengths of the nets at each level. After the tree
-is built, each pass of the balance times the sinks on a global route and
-steps the drivers of one level (region, local, unit, then the ungated leaves)
-one size up or down towards the median arrival. A last trim puts a delay cell
-ahead of a leaf only where it still arrives more than 0.28 ns before the
-latest one. The ``mclk`` tree is a small one built by the tree builder in the
-south-east corner.
+With 0.07 ns from the ``clk`` pin to the port buffer, the gated path sums to
+2.27 ns. A matching ``buf_2`` in place of the gate takes 0.139 ns, so the
+balance below sizes it to the gate.
+
+The structure leaves about 0.2 ns of the 2.5 ns insertion limit for the
+longer nets of the sparse regions near the macros. The stages match by
+construction, so the spread comes from the lengths of the nets at each level.
+After the tree is built, each pass of the balance times the sinks on a global
+route and steps the drivers of one level (region, local, unit, then the
+ungated leaves) one size up or down towards the median arrival. A last trim
+puts a delay cell ahead of a leaf only where it still arrives more than
+0.28 ns before the latest one. The ``mclk`` tree is a small one built by the
+tree builder in the south-east corner.
 
 10.4 Spare cells
 ----------------

@@ -137,6 +137,17 @@ if {[info exists ::env(SLOE_SPEF)] && $::env(SLOE_SPEF) ne ""} {
     }
     set parasitics "extracted from the routes"
 } elseif {$guided} {
+    # The database keeps the guides but not the routes, so it is routed again
+    # with the routing stage's layers and capacities.
+    set tech [ord::get_db_tech]
+    foreach {name level} [list MIN_ROUTING_LAYER [$block getMinRoutingLayer] MAX_ROUTING_LAYER [$block getMaxRoutingLayer]] {
+        set ::env($name) [[$tech findRoutingLayer $level] getName]
+    }
+    if {![info exists ::env(SLOE_ROOT)]} {
+        set ::env(SLOE_ROOT) $root
+    }
+    source $root/flow/route_prepare.tcl
+    global_route -allow_congestion
     estimate_parasitics -global_routing
     set parasitics "estimated from the global routes"
 } else {
