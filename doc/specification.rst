@@ -659,6 +659,10 @@ Reorder buffer                  16 cycles from pick to free x 1 last stage per c
 Clock insertion delay           A third of the ``clk`` period, each clock                 2.5 ns or less
 Clock skew                      Spread of late arrivals at the sinks of one clock, 5 %    0.35 ns or less
                                 of the ``clk`` period
+``clk`` tree depth              Port, root and four quadrants of eight regions of eight   7 cells to every sink
+                                local taps of eight units of 16 sinks reach 32,768
+                                sinks, against 11,124 (section 10.3)
+``clk`` latest arrival          Sum of the stages of section 10.3, slow corner            2.27 ns
 ==============================  ========================================================  ==========================
 
 The margin after an SRAM read holds only a flop's setup and a short wire, which
