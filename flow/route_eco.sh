@@ -35,7 +35,7 @@ orfs() {
 # Figures
 # ==============================================================================
 
-keys="setup_wns_ns setup_tns_ns setup_endpoints hold_wns_slow_ns hold_wns_fast_ns hold_endpoints slew_pins capacitance_pins"
+keys="setup_wns_ns setup_tns_ns setup_endpoints hold_wns_slow_ns hold_wns_fast_ns hold_endpoints slew_pins capacitance_pins clock_spread_ns clock_early_leaves"
 
 # figure FILE KEY: one number of a figures file. A missing file, key or
 # number stops the run.
@@ -58,9 +58,9 @@ check_figures() {
 }
 
 # gained NEW OLD: the newer variant's figures are better. Setup WNS must rise
-# by the gain, or stay within it while the count of failing endpoints and
-# pins falls. Hold WNS may not fall by more than the gain at any corner,
-# and slew and capacitance misses may not rise.
+# by the gain, or stay within it while the count of failing endpoints, pins
+# and early clock leaves falls. Hold WNS may not fall by more than the gain at
+# any corner, and slew and capacitance misses may not rise.
 gained() {
     local new=$1 old=$2 key
     check_figures "$new" && check_figures "$old" || return 2
@@ -70,8 +70,8 @@ gained() {
     local new_limits=$(($(figure "$new" slew_pins) + $(figure "$new" capacitance_pins)))
     local old_limits=$(($(figure "$old" slew_pins) + $(figure "$old" capacitance_pins)))
     [ "$new_limits" -le "$old_limits" ] || return 1
-    local new_misses=$((new_limits + $(figure "$new" setup_endpoints) + $(figure "$new" hold_endpoints)))
-    local old_misses=$((old_limits + $(figure "$old" setup_endpoints) + $(figure "$old" hold_endpoints)))
+    local new_misses=$((new_limits + $(figure "$new" setup_endpoints) + $(figure "$new" hold_endpoints) + $(figure "$new" clock_early_leaves)))
+    local old_misses=$((old_limits + $(figure "$old" setup_endpoints) + $(figure "$old" hold_endpoints) + $(figure "$old" clock_early_leaves)))
     awk -v n="$(figure "$new" setup_wns_ns)" -v o="$(figure "$old" setup_wns_ns)" -v g="$gain" \
         -v nm="$new_misses" -v om="$old_misses" \
         'BEGIN { exit !(n >= o + g || (n >= o - g && nm < om)) }'
@@ -80,7 +80,7 @@ gained() {
 # clean FILE: nothing left to repair
 clean() {
     local key
-    for key in setup_endpoints hold_endpoints slew_pins capacitance_pins; do
+    for key in setup_endpoints hold_endpoints slew_pins capacitance_pins clock_early_leaves; do
         [ "$(figure "$1" $key)" -eq 0 ] || return 1
     done
 }

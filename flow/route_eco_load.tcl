@@ -26,6 +26,50 @@ proc read_signoff_spef {} {
 read_signoff_spef
 
 # ==============================================================================
+# Clock leaves
+# ==============================================================================
+
+# A leaf of clk is a net that a leaf buffer of the tree (flow/cts_tree.tcl)
+# drives. The extracted tree spreads wider than its global route, so a leaf
+# whose earliest sink arrives more than clock_tolerance ns before the latest
+# sink of clk is early, and the round puts a delay cell ahead of its buffer.
+set ::clock_tolerance 0.30
+
+# Late arrival of a pin at the slowest corner, in ns
+proc clock_arrival {pin} {
+    set vertex [lindex [$pin vertices] 0]
+    set latest -1
+    set paths [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+        set latest [expr {max($latest, [[$paths next] arrival])}]
+    }
+    $paths finish
+    return [expr {$latest * 1e9}]
+}
+
+# Leaf buffer, earliest and latest sink of every leaf of clk
+proc clock_leaf_times {block} {
+    sta::find_timing_cmd 1
+    set times {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^clkbuf_(leaf|sram)_[0-9]+$} [$inst getName]]} {
+            continue
+        }
+        set arrivals [lmap pin [get_pins -of_objects [get_nets [[[$inst getFirstOutput] getNet] getName]]             -filter "direction == input"] {clock_arrival $pin}]
+        lappend times [list $inst [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+    }
+    if {![llength $times]} {
+        error "route_eco: no leaf buffer of clk"
+    }
+    return $times
+}
+
+proc clock_early_leaves {times} {
+    set latest [tcl::mathfunc::max {*}[lmap item $times {lindex $item 2}]]
+    return [lmap item $times {expr {[lindex $item 1] < $latest - $::clock_tolerance ? $item : [continue]}}]
+}
+
+# ==============================================================================
 # Figures
 # ==============================================================================
 
@@ -42,6 +86,10 @@ proc eco_figures {title {file ""}} {
     dict set figures hold_endpoints [sta::endpoint_violation_count min]
     dict set figures slew_pins [sta::max_slew_violation_count]
     dict set figures capacitance_pins [sta::max_capacitance_violation_count]
+    set times [clock_leaf_times [ord::get_db_block]]
+    dict set figures clock_spread_ns [format %.3f [expr {[tcl::mathfunc::max {*}[lmap item $times {lindex $item 2}]]
+        - [tcl::mathfunc::min {*}[lmap item $times {lindex $item 1}]]}]]
+    dict set figures clock_early_leaves [llength [clock_early_leaves $times]]
 
     dict for {key value} $figures {
         puts [format "route_eco: %-28s %-18s %s" $title $key $value]
