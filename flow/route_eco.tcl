@@ -73,6 +73,43 @@ foreach net [$block getNets] {
 }
 
 # ==============================================================================
+# Clock leaves
+# ==============================================================================
+
+# Each early leaf gets the smallest cell that brings its earliest sink within
+# the tolerance, or the largest that keeps its latest sink below the latest
+# of clk. The delays are estimates for a cell ahead of a leaf buffer, and the
+# next round's figures show what they gave. This comes ahead of the repairs,
+# so that they see the new clock.
+set clock_cells {sg13g2_buf_2 0.10 sg13g2_dlygate4sd1_1 0.22 sg13g2_dlygate4sd2_1 0.40}
+set times [clock_leaf_times $block]
+set latest [tcl::mathfunc::max {*}[lmap item $times {lindex $item 2}]]
+set clock_delays 0
+foreach item [clock_early_leaves $times] {
+    lassign $item leaf earliest last
+    set need [expr {$latest - $::clock_tolerance - $earliest}]
+    set room [expr {$latest - $last}]
+    set chosen ""
+    foreach {cell delay} $clock_cells {
+        if {$delay <= $room} {
+            set chosen $cell
+            if {$delay >= $need} {
+                break
+            }
+        }
+    }
+    if {$chosen eq ""} {
+        puts "route_eco: clock leaf [$leaf getName] left, no cell fits in [format %.3f $room] ns"
+        continue
+    }
+    insert_buffer -load_pins [get_pins [$leaf getName]/A] -buffer_cell [lindex [get_lib_cells */$chosen] 0] \
+        -buffer_name eco_clock_delay -net_name eco_clock_net
+    incr clock_delays
+}
+puts "route_eco: $clock_delays delay cells ahead of early clock leaves"
+eco_figures "clock"
+
+# ==============================================================================
 # Slew and capacitance
 # ==============================================================================
 
@@ -284,42 +321,6 @@ foreach path_end [find_timing_paths -path_delay min -group_path_count 100 \
     incr delay_cells
 }
 eco_figures "hold"
-
-# ==============================================================================
-# Clock leaves
-# ==============================================================================
-
-# Each early leaf gets the smallest cell that brings its earliest sink within
-# the tolerance, or the largest that keeps its latest sink below the latest
-# of clk. The delays are those of the cells ahead of a leaf buffer on the
-# routed tree of run 023.
-set clock_cells {sg13g2_buf_2 0.10 sg13g2_dlygate4sd1_1 0.22 sg13g2_dlygate4sd2_1 0.40}
-set times [clock_leaf_times $block]
-set latest [tcl::mathfunc::max {*}[lmap item $times {lindex $item 2}]]
-set clock_delays 0
-foreach item [clock_early_leaves $times] {
-    lassign $item leaf earliest last
-    set need [expr {$latest - $::clock_tolerance - $earliest}]
-    set room [expr {$latest - $last}]
-    set chosen ""
-    foreach {cell delay} $clock_cells {
-        if {$delay <= $room} {
-            set chosen $cell
-            if {$delay >= $need} {
-                break
-            }
-        }
-    }
-    if {$chosen eq ""} {
-        puts "route_eco: clock leaf [$leaf getName] left, no cell fits in [format %.3f $room] ns"
-        continue
-    }
-    insert_buffer -load_pins [get_pins [$leaf getName]/A] -buffer_cell [lindex [get_lib_cells */$chosen] 0] \
-        -buffer_name eco_clock_delay -net_name eco_clock_net
-    incr clock_delays
-}
-puts "route_eco: $clock_delays delay cells ahead of early clock leaves"
-eco_figures "clock"
 
 # ==============================================================================
 # Legalization of changed cells
