@@ -257,6 +257,18 @@ model that covers it.
        layers and capacities before it estimates the parasitics.
      - The check on run 022's tree stage (``clk`` 2.008 to 2.292 ns, PASS) and
        on run 021's (3.029 ns and 0.491 ns, FAIL)
+   * - C2
+     - Every copy of a clock gate stays on the original gate's enable and
+       test-enable nets. At the tree stage of run 022, 39 of those nets had
+       more than the kit's 8 loads (33 at most), a test-enable pin saw
+       18.69 ns of slew against 2.51 ns, and an enable path missed setup by
+       0.45 ns.
+     - Minor
+     - None in the tree stage. The routing stage's repair buffers these nets
+       on the global routes, as in run 021.
+     - Run 023's routing stage (``repair_design`` on the global routes found
+       40 fanout, 102 slew and 85 capacitance violations and inserted 313
+       buffers), and sign-off's ``electrical`` on run 023
    * - C3
      - The derivation table of section 10.3 summed to 1.67 ns and stated
        1.97 ns, and left out the wires between the quadrant, region and local

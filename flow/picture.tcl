@@ -20,7 +20,8 @@ proc pixel_range {low high step count} {
 # Rasters
 # ==============================================================================
 
-# Cell density in grey, macros in blue, spare cells in red, pins in orange
+# Cell density in grey, macros in blue, spare cells in red, pins in orange,
+# the upper taps of the clk tree in green
 
 array set density {}
 array set colour {}
@@ -51,6 +52,21 @@ foreach inst [$block getInsts] {
     for {set y $y0} {$y <= $y1} {incr y} {
         for {set x $x0} {$x <= $x1} {incr x} {
             set density($x,$y) [expr {[info exists density($x,$y)] ? $density($x,$y) + $share : $share}]
+        }
+    }
+}
+set tap_sizes {root 7 quadrant 6 region 4 local 2}
+foreach inst [$block getInsts] {
+    if {![regexp {^clkbuf_(root|quadrant|region|local)} [$inst getName]]} {
+        continue
+    }
+    set size [dict get $tap_sizes [lindex [split [string range [$inst getName] 7 end] _] 0]]
+    lassign [$inst getLocation] x y
+    set column [expr {int($x / $step)}]
+    set row [expr {int($y / $step)}]
+    for {set y [expr {max(0, $row - $size)}]} {$y <= min($rows - 1, $row + $size)} {incr y} {
+        for {set x [expr {max(0, $column - $size)}]} {$x <= min($columns - 1, $column + $size)} {incr x} {
+            set colour($x,$y) {0 150 60}
         }
     }
 }
