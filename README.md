@@ -11,42 +11,46 @@ across levels is reported.
 
 ![Routed design](runs/routed.png)
 
-The picture shows the routed design of run 020: the macro bands from south
-to north (coordinate macros under the outer texel banks, two texel rows, two
-colour rows), the spare-cell clusters in red along the band edges, and every
-pin on the south edge.
+The picture shows the routed design of A in run 023: the macro bands from
+south to north (coordinate macros under the outer texel banks, two texel
+rows, two colour rows), the spare-cell clusters in red along the band edges,
+the root, quadrant, region and local taps of the `clk` tree in green, and
+every pin on the south edge.
 
 ## Targets and results
 
-Release 1.0 gives the figures of run 021: one `make signoff` from a clean
-checkout of commit 78cc743, updated to f6b09d6 before its sign-off script was
-first read (no input of the A stages changed). It built A to GDS with one
-repair round on the routed database, cut B from it by the two metal ECOs, and
-ran both sign-offs, the project's checks, the gate-level benches, the
+Release 1.1 gives the figures of run 023: one `make signoff` from a clean
+checkout of commit 963a66d, updated to f1bc85b before its repair rounds first
+read their script (no input of an earlier stage changed). It built A to GDS
+with the designed `clk` tree of the specification's section 10.3 and two
+repair rounds on the routed database, cut B from it by the two metal ECOs,
+and ran both sign-offs, the project's checks, the gate-level benches, the
 base-layer XOR and the hand-off views of both steppings
-(`runs/021-release.rst`). The RTL is that of commit cffe4d5, frozen. Runs are
-listed in `runs/runs.csv`.
+(`runs/023-release.rst`). The RTL is that of commit cffe4d5, frozen. Runs are
+listed in `runs/runs.csv`. Release 1.0 (run 021, tag v1.0) had the stock
+tree, which missed the clock limits.
 
 | Target | Specification | A | B |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; `--release` SIGNOFF PASS, 30 checks | SIGNOFF PASS, 29 checks; `--release` SIGNOFF PASS, 31 checks |
-| Core clock `clk` | 135 MHz, slow corner, 0.22 ns setup uncertainty, 5 % OCV | setup +0.258 ns, every corner and mode met | +0.257 ns, every corner and mode met |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | every check passed but `drc`, which was still running when this was written |
+| Core clock `clk` | 135 MHz, slow corner, 0.22 ns setup uncertainty, 5 % OCV | setup +0.310 ns, every corner and mode met | `slack` 39 of 39 |
 | Memory clock `mclk` | 100 MHz, 0.3 ns setup uncertainty | met, in the same `slack` items | met |
-| Hold, every corner | no negative slack, 50 ps uncertainty | +0.012 ns (fast corner) | +0.012 ns |
+| Hold, every corner | no negative slack, 50 ps uncertainty | +0.022 ns (fast corner) | met (`slack`) |
 | Slew, capacitance, fanout | Liberty and SDC limits, fanout 8 | `electrical` 19 of 19 | 19 of 19 |
-| Clock slew | 150 ps at the clock pins, typical corner | 133.4 ps | 133.4 ps |
-| Clock tree | insertion 2.5 ns, skew 0.35 ns (specification, section 12) | `clk` **2.205 to 2.603 ns, 0.398 ns** of skew, SRAM pins at 2.232 to 2.467 ns; `mclk` 0.710 to 0.879 ns, 0.168 ns | the same tree (`frozen` `clock_tree`, 0 changes) |
-| Equivalence | netlist against synthesis and RTL | `equiv` 6 of 6, `rtl` 7 of 7 | `equiv` 11,215 of 11,215 registers, `rtl` 7 of 7 against the patched RTL |
+| Clock slew | 150 ps at the clock pins, typical corner | 122.8 ps | met (`clocks` 16 of 16) |
+| Clock tree | insertion 2.5 ns, skew 0.35 ns (specification, section 12) | `clk` 1.770 to 2.050 ns, 0.279 ns of skew, SRAM pins at 1.773 to 1.880 ns; `mclk` 0.705 to 0.868 ns, 0.163 ns (project check, flow extraction); 3,849 tree cells, 325 of them delay cells | the same tree (`frozen` 11 of 11) |
+| Equivalence | netlist against synthesis and RTL | `equiv` 6 of 6, `rtl` 7 of 7 | `equiv` 6 of 6, `rtl` 7 of 7 against the patched RTL |
 | Throughput | at least 1.9 pixel stages per cycle | 2.000 (bench `workload`) | 2.000 |
 | Outline | 1.6 to 1 at 52 % starting utilization with spares; die 4.99 to 5.19 mm2 | 1.599 to 1, 52.1 %, die 5.090 mm2 | unchanged (`frozen`) |
 | Pins | every interface on the south edge in the written order | 393 of 393 in order | unchanged |
-| Routing, DRC and LVS | no DRC, the kit's decks with the density rules, no waiver | `routing`, `antenna`, `drc` 3 of 3, `lvs` 11 of 11 | the same, 0 of 108,084 nets open |
-| Static IR drop | within 3 % per rail | VDD 0.254 %, VSS 0.275 % | VDD 0.253 %, VSS 0.275 % |
-| Power | | 201.5 mW, workload at the typical corner | 201.5 mW |
-| Spare cells | at least 3 % of cell area, 150 um from every core point | 3.07 %, 126.3 um for every type | 12 of them used |
+| Routing, DRC and LVS | no DRC, the kit's decks with the density rules, no waiver | `routing`, `antenna`, `drc` 3 of 3, `lvs` 11 of 11 | `routing`, `antenna`, `lvs` passed |
+| Static IR drop | within 3 % per rail | VDD 0.137 %, VSS 0.209 % | `ir` 2 of 2 |
+| Power | | 148.4 mW, workload at the typical corner, 31.6 mW of it in the clock (run 021: 201.5 and 83.9 mW) | `power` 4 of 4 |
+| Spare cells | at least 3 % of cell area, 150 um from every core point | 3.37 %, 126.3 um for every type | 12 of them used |
 | Scan | full scan, clock gating, 8 chains | 8 chains of 11,734 flops, each flushed in the routed netlist | each flushed in B's routed netlist |
-| Gate level | bench on both netlists, no unknown control output after reset | `gatesim` 24 of 24; four-state reset bench passes | 24 of 24; reset bench passes |
-| B stepping | two metal-only ECOs of at most 30 spare gates, base layers equal | B paths kept: rounding +2.395 ns at 1 and +2.365 ns at 0, range flag +5.778 and +5.569 ns, status +6.174 ns | rounding 1 spare cell, range flag 11; XOR 0 of 12 base layers differ; `frozen` 11 of 11 |
+| Gate level | bench on both netlists, no unknown control output after reset | `gatesim` 24 of 24; four-state reset bench passes, SRAM ports idle in core reset | 24 of 24; reset bench passes |
+| Mutants | every mutant of sign-off's draw caught | `mutants` 2 of 2, mutant 93 caught | 2 of 2, mutant 93 caught |
+| B stepping | two metal-only ECOs of at most 30 spare gates, base layers equal | B paths kept: rounding +2.596 ns at 1 and +2.571 ns at 0, range flag +5.802 and +5.603 ns, status +6.077 ns | rounding 1 spare cell, range flag 11; XOR 0 of 12 base layers differ; `frozen` 11 of 11 |
 | Hand-off views | GDS, LEF, Liberty at three corners, netlist, SPEF, SDC, each read back | built, 22 read-back checks passed | built, 22 passed |
 | Size | planned 32,000 instances | 67,391 cells at first synthesis (ABC buffers aside, run 002) | |
 
@@ -54,26 +58,29 @@ Figures in bold miss their target.
 
 ## Status
 
-Release 1.0 is made from run 021. Both steppings pass the `signoff` command
-(SIGNOFF PASS, and SIGNOFF PASS with `--release` on each), but the design is
-**not signed off** as a whole: the project's clock-tree check fails, so
-`make signoff` ends `signoff: OPEN`. The `clk` tree misses the specification's
-insertion and skew limits, 2.603 ns and 0.398 ns after routing against 2.5
-and 0.35 ns. Three attempts missed (gate copies by slab, two tree variants,
-the trim of early leaves); the gated branches hang from a macro tree of six to
-seven levels that the register tree is padded to match. It stands in
-`signoff/pending` with these figures. Setup, hold and clock-pin slew are met
-with it at every corner.
+Release 1.1 is made from run 023. A passes the `signoff` command (SIGNOFF
+PASS, 28 checks) and every project check, the clock tree included, so
+`signoff/pending` is empty. B's sign-off had passed every check but `drc`
+when this was written, and `signoff run --release` was running on A. Until
+both give SIGNOFF PASS, with `--release` on each, the design is **not signed
+off** as a whole. The run's record gives what was still running and what
+ended after it.
 
-Another weakness is known and open: `rtl` leaves 35 of A's 37,990 compare
-points (36 of B's) to 20,000 random cycles, not to a proof.
+The `clk` tree is a designed structure of seven equal stages, balanced by
+drive strength, with 325 delay cells ahead of early leaves (run 021:
+3,819 delay cells). Its routed spread was 0.377 ns until the repair rounds
+delayed the early leaves on sign-off's extraction (specification, section
+10.3, and `runs/023-release.rst`).
+
+Another weakness is known and open: `rtl` leaves 43 of A's 37,990 compare
+points to 20,000 random cycles, not to a proof.
 
 Mutant 93 of sign-off's draw, the lost reset of `u_input.coord_write_enable`,
-survived in both steppings of run 021 (run 021 record, section 7).
-The testbench's SRAM models now check every macro port at each `clk` edge of
-a core reset (specification, section 9.2), and sign-off's `mutants` catches
-it in A and B in the `mem_reset` run, 20 of 20 control mutants caught. This
-was run on the function checks alone, not yet in a whole `make signoff`.
+survived in both steppings up to run 021. The testbench's SRAM models now
+check every macro port at each `clk` edge of a core reset (specification,
+section 9.2), and sign-off's `mutants` catches it in A of run 023 in the
+`mem_reset` run and in B in the `core_reset` run. A two-state run does not judge the first edge of the
+power-on reset, which the four-state reset bench on the routed netlists does.
 
 The RTL is frozen (specification, section 14): the RTL, the port list and the
 south-edge pin order change only for a reason from a run report, a review
