@@ -19,7 +19,7 @@ every pin on the south edge.
 
 ## Targets and results
 
-Release 1.1 gives the figures of run 023: one `make signoff` from a clean
+Release 1.1 is to give the figures of run 023: one `make signoff` from a clean
 checkout of commit 963a66d, updated to f1bc85b before its repair rounds first
 read their script (no input of an earlier stage changed). It built A to GDS
 with the designed `clk` tree of the specification's section 10.3 and two
@@ -58,7 +58,8 @@ Figures in bold miss their target.
 
 ## Status
 
-Release 1.1 is made from run 023. A passes the `signoff` command (SIGNOFF
+Release 1.1 comes from run 023, and its tag v1.1 is set once both steppings
+and both release runs give SIGNOFF PASS. A passes the `signoff` command (SIGNOFF
 PASS, 28 checks) and every project check, the clock tree included, so
 `signoff/pending` is empty. B's sign-off had passed every check but `drc`
 when this was written, and `signoff run --release` was running on A. Until
