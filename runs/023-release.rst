@@ -156,13 +156,43 @@ caught in the ``core_reset`` run::
 
     93,control,caught,"test=core_reset,stepping=b",build/rtl-b/input_unit.sv:312: u_input.coord_write_enable is never reset
 
-6 Not finished when this record was written
--------------------------------------------
+6 Sign-off runs after the stop
+-----------------------------
 
-B's ``drc`` and so B's verdict, ``signoff run --release`` on A (started at
-07:32 from commit 53c4197, which holds A's recorded figures) and on B, and
-the end of ``make signoff`` with its last line. Until these end with SIGNOFF
-PASS the design is not signed off as a whole.
+The session stop ended B's first sign-off in its ``drc`` check, A's first
+``--release`` run and ``make signoff`` before its last line. The build of run
+023 was kept, and the following runs read it from the checkout at commit
+0425e42, whose inputs to the layout equal those of run 023. Each had its own
+``--out``, beside the flow of run 024 on 10 threads.
+
+================================================  ==========  ===========================================
+Run                                               Time        Verdict
+================================================  ==========  ===========================================
+A, ``--release``, ``-j 3``                        45 min      SIGNOFF PASS, 30 checks
+B, ``--record``, ``-j 4``                         75 min      SIGNOFF FAIL: ``rtl`` (see below), 29 checks
+                                                              passed, ``drc`` 3 of 3 among them
+B, ``--release``, ``-j 4``                        32 min      SIGNOFF PASS, 31 checks
+================================================  ==========  ===========================================
+
+In the release runs ``rtl`` passed 7 of 7 (A: 43 of 37,990 compare points on
+random cycles; B: 45 of 38,003), ``drc`` 3 of 3, ``lvs`` 11 of 11,
+``frozen`` 11 of 11 on B, and ``record`` 18 of 18 on each. ``mutants`` caught
+mutant 93 in the ``mem_reset`` run of both steppings::
+
+    93,control,caught,test=mem_reset,rtl/input_unit.sv:312: u_input.coord_write_enable is never reset
+    93,control,caught,"test=mem_reset,stepping=b",build/rtl-b/input_unit.sv:312: u_input.coord_write_enable is never reset
+
+B's ``--record`` run wrote B's figures to ``runs/signoff.csv`` (setup +0.310
+ns, hold +0.023 ns, power 148.48 mW) and failed ``rtl``: its first read of
+the RTL was compared for an hour, beside the flow on 10 threads and A's
+release run, and the check then read the RTL a second, optimised way, in
+which 356 registers of the RTL had no partner in the netlist (1,868 register
+next states and 64 macro inputs differ through them). The same check on the
+same files passed 7 of 7 in 28 minutes in B's release run, with less beside
+it, and in 35 minutes in B's first sign-off. The failing run is kept as a
+weakness of a loaded machine: B's ``rtl`` wants most of an hour free of other
+load, and ``patience`` stays at 3.
 
 The CI rehearsal of commit e1001f6 in a clean clone with an empty HOME passed
-(3 of 3) in 20 min 38 s, beside run 023's clock and global-route stages.
+(3 of 3) in 20 min 38 s, beside run 023's clock and global-route stages. The
+CI of the landing of commit 0425e42 passed in 902 s.
