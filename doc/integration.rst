@@ -87,7 +87,7 @@ The chip's tree must give the neighbours' registers the latency that the
 block's own tree gives its registers, because the port budgets of section 4
 count from there. The following table gives the insertion delay from each
 clock pin to the block's registers, as the Liberty models of the A stepping
-in run 023 hold it
+in run 023 hold it (run 024, release 1.1, wrote the same layout and views)
 (``min_clock_tree_path`` and ``max_clock_tree_path``), for an ideal edge at
 the pin.
 

@@ -708,10 +708,11 @@ Each change is a patch of the RTL in ``eco/`` and an OpenROAD script that edits
 A's routed database. The patches apply to a copy of ``rtl/``, which stays
 frozen. The scripts find their nets and spare cells by query, so another A
 database may give other clusters. The following table gives each change and the
-spare cells it takes on run 021's database (``base_eco1``).
+spare cells it takes on run 024's database (``base_eco2``), the same as on run
+021's (``base_eco1``).
 
 ==========  =======================================================  ==========================================
-Change      Netlist edit                                             Spare cells on run 021
+Change      Netlist edit                                             Spare cells on run 024
 ==========  =======================================================  ==========================================
 Rounding    The load of ``ROUND`` (one buffer) moves from            ``spare_08_06_tiehi``, 1 cell
             ``u_round_tie`` to the tie-high net of the nearest
@@ -766,7 +767,8 @@ net of A a Metal3 run of 283.9 times its gate area, against the limit of 200.
 A net that the antenna check names therefore loses its wires and is routed
 again, in up to two passes, and the script fails if a net is still over the
 rules after them or if its report names fewer nets than it counts. In run 021
-the range ECO moved the same net over the rules, and one pass cleared it.
+the range ECO moved the same net over the rules, and one pass cleared it;
+in runs 023 and 024 neither ECO left a net over the rules.
 
 13.2 Build and checks
 ---------------------
@@ -798,34 +800,34 @@ Netlist and logic are not kept, because the changes rewire spare cells. The
 XOR of ``check-b`` compares every GDS layer of the two filled layouts except
 Metal1 to Metal5, TopMetal1, TopMetal2 and their vias.
 
-The following table gives the results of both steppings in run 021, one
+The following table gives the results of both steppings in run 024, one
 ``make signoff`` from a clean checkout, with B cut from A's routed database
-``base_eco1``.
+``base_eco2``.
 
 ====================================  ==========================================  ==========================================
 Check                                 A                                           B
 ====================================  ==========================================  ==========================================
-Sign-off verdict                      SIGNOFF PASS, 28 checks                     SIGNOFF PASS, 29 checks
+Sign-off verdict                      SIGNOFF PASS, 29 checks                     SIGNOFF PASS, 30 checks
 ``signoff run --release``             SIGNOFF PASS, 30 checks                     SIGNOFF PASS, 31 checks
 Spare cells per change                --                                          Rounding 1, range flag 11 (at most 30)
-Router and antennas after each ECO    --                                          0 violations, 0 antenna violations after
-                                                                                  one antenna pass on the range ECO
+Router and antennas after each ECO    --                                          0 violations, 0 antenna violations, with
+                                                                                  no antenna pass
 ``equiv`` against the synthesis       6 of 6                                      11,215 of 11,215 registers and 108 outputs
                                                                                   proved
-``rtl`` against the RTL               7 of 7, 35 of 37,990 compare points on      11,447 of 11,483 registers proved, the
+``rtl`` against the RTL               7 of 7, 43 of 37,990 compare points on      11,438 of 11,483 registers proved, the
                                       random runs                                 rest with no difference over 64 random
                                                                                   runs
 ``frozen``                            --                                          11 of 11 items with 0 changes
 Base-layer XOR (``check-b``)          --                                          0 of 12 layers differ
-``routing``, ``antenna``              Pass                                        Pass, 0 of 108,084 nets open
+``routing``, ``antenna``              Pass                                        Pass, 0 of 104,357 nets open
 ``lvs``                               11 of 11                                    11 of 11
 ``drc`` with the density rules        3 of 3, 862 rules                           3 of 3, 862 rules
-Setup, worst, slow corner             +0.258 ns                                   +0.257 ns
-Hold, worst, fast corner              +0.012 ns                                   +0.012 ns
-Recovery, ``func``, slow corner       +1.134 ns                                   +1.134 ns
-Recovery, ``shift``, slow corner      +1.175 ns                                   +1.175 ns
-Clock-pin slew, typical corner        133.4 ps                                    133.4 ps
-Power, workload, typical corner       201.5 mW                                    201.5 mW
+Setup, worst, slow corner             +0.310 ns                                   +0.310 ns
+Hold, worst, fast corner              +0.022 ns                                   +0.023 ns
+Recovery, ``func``, slow corner       +1.159 ns                                   +1.159 ns
+Recovery, ``shift``, slow corner      +1.421 ns                                   +1.421 ns
+Clock-pin slew, typical corner        122.8 ps                                    122.8 ps
+Power, workload, typical corner       148.4 mW                                    148.5 mW
 Scan flush (``make gate-scan``)       8 chains of 11,734 flops flushed            8 chains of 11,734 flops flushed
 Reset bench (``make gate-reset``)     Passes                                      Passes
 ====================================  ==========================================  ==========================================

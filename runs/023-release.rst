@@ -157,7 +157,7 @@ caught in the ``core_reset`` run::
     93,control,caught,"test=core_reset,stepping=b",build/rtl-b/input_unit.sv:312: u_input.coord_write_enable is never reset
 
 6 Sign-off runs after the stop
------------------------------
+------------------------------
 
 The session stop ended B's first sign-off in its ``drc`` check, A's first
 ``--release`` run and ``make signoff`` before its last line. The build of run

@@ -23,4 +23,5 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 020-release,6_final,0.000,0.0,0.000,0,0,,clean clone of 23e7600; A stages repeat run 019; one repair round leaves nothing; stopped by the session end during sign-off and the B ECOs
 021-release,6_final,0.258,0.0,0.012,0,0,1795244,clean clone of 78cc743 updated to f6b09d6; A repeats run 019; SIGNOFF PASS for A and B; B by two metal ECOs with one antenna pass; XOR empty; views of both; clock tree open
 022-designed-tree,4_cts,0.067,0.0,,,,,trials of the designed clk tree on run 021's placement; clock stage reads clk at 2.008 to 2.292 ns on a global route with 10 delay cells
-023-release,6_final,0.310,0.0,0.022,0,0,1639138,clean clone of 963a66d updated to f1bc85b before the repair rounds; designed clk tree; two rounds delay 315 early leaves; clk 1.770 to 2.050 ns and 0.279 ns; SIGNOFF PASS for A; B's drc and both release runs not finished when recorded
+023-release,6_final,0.310,0.0,0.022,0,0,1639138,clean clone of 963a66d updated to f1bc85b before the repair rounds; designed clk tree; two rounds delay 315 early leaves; clk 1.770 to 2.050 ns and 0.279 ns; SIGNOFF PASS for A; B's drc and both release runs not finished when recorded; finished later on the kept build: SIGNOFF PASS with --release on A and B
+024-release,6_final,0.310,0.0,0.022,0,0,1639138,clean clone of 0425e42; every database equal to run 023's; signoff: PASS 9 of 9 steps in 4 h 10 min; SIGNOFF PASS for A and B; --release SIGNOFF PASS on A and B

@@ -11,7 +11,7 @@ across levels is reported.
 
 ![Routed design](runs/routed.png)
 
-The picture shows the routed design of A in run 023: the macro bands from
+The picture shows the routed design of A in run 023 (run 024 wrote the same layout): the macro bands from
 south to north (coordinate macros under the outer texel banks, two texel
 rows, two colour rows), the spare-cell clusters in red along the band edges,
 the root, quadrant, region and local taps of the `clk` tree in green, and
@@ -19,23 +19,25 @@ every pin on the south edge.
 
 ## Targets and results
 
-Release 1.1 is to give the figures of run 023: one `make signoff` from a clean
-checkout of commit 963a66d, updated to f1bc85b before its repair rounds first
-read their script (no input of an earlier stage changed). It built A to GDS
-with the designed `clk` tree of the specification's section 10.3 and two
-repair rounds on the routed database, cut B from it by the two metal ECOs,
-and ran both sign-offs, the project's checks, the gate-level benches, the
-base-layer XOR and the hand-off views of both steppings
-(`runs/023-release.rst`). The RTL is that of commit cffe4d5, frozen. Runs are
-listed in `runs/runs.csv`. Release 1.0 (run 021, tag v1.0) had the stock
-tree, which missed the clock limits.
+Release 1.1 gives the figures of run 024: one `make signoff FLOW_CORES=10
+SIGNOFF_JOBS=6` from a clean checkout of commit 0425e42, which ended
+`signoff: PASS, 9 of 9 steps` after 4 h 10 min (`runs/024-release.rst`). It
+built A to GDS with the designed `clk` tree of the specification's section
+10.3 and two repair rounds on the routed database, cut B from it by the two
+metal ECOs, and ran both sign-offs, the project's checks, the gate-level
+benches, the base-layer XOR and the hand-off views of both steppings; then
+`signoff run --release` on each. Every database it wrote equals run 023's,
+checksum for checksum, so the detailed records of run 023
+(`runs/023-release.rst`) hold for it. The RTL is that of commit cffe4d5,
+frozen. Runs are listed in `runs/runs.csv`. Release 1.0 (run 021, tag v1.0)
+had the stock tree, which missed the clock limits.
 
 | Target | Specification | A | B |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | every check passed but `drc`, which was still running when this was written |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; `--release` SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks; `--release` SIGNOFF PASS, 31 checks |
 | Core clock `clk` | 135 MHz, slow corner, 0.22 ns setup uncertainty, 5 % OCV | setup +0.310 ns, every corner and mode met | `slack` 39 of 39 |
 | Memory clock `mclk` | 100 MHz, 0.3 ns setup uncertainty | met, in the same `slack` items | met |
-| Hold, every corner | no negative slack, 50 ps uncertainty | +0.022 ns (fast corner) | met (`slack`) |
+| Hold, every corner | no negative slack, 50 ps uncertainty | +0.022 ns (fast corner) | +0.023 ns |
 | Slew, capacitance, fanout | Liberty and SDC limits, fanout 8 | `electrical` 19 of 19 | 19 of 19 |
 | Clock slew | 150 ps at the clock pins, typical corner | 122.8 ps | met (`clocks` 16 of 16) |
 | Clock tree | insertion 2.5 ns, skew 0.35 ns (specification, section 12) | `clk` 1.770 to 2.050 ns, 0.279 ns of skew, SRAM pins at 1.773 to 1.880 ns; `mclk` 0.705 to 0.868 ns, 0.163 ns (project check, flow extraction); 3,849 tree cells, 325 of them delay cells | the same tree (`frozen` 11 of 11) |
@@ -43,7 +45,7 @@ tree, which missed the clock limits.
 | Throughput | at least 1.9 pixel stages per cycle | 2.000 (bench `workload`) | 2.000 |
 | Outline | 1.6 to 1 at 52 % starting utilization with spares; die 4.99 to 5.19 mm2 | 1.599 to 1, 52.1 %, die 5.090 mm2 | unchanged (`frozen`) |
 | Pins | every interface on the south edge in the written order | 393 of 393 in order | unchanged |
-| Routing, DRC and LVS | no DRC, the kit's decks with the density rules, no waiver | `routing`, `antenna`, `drc` 3 of 3, `lvs` 11 of 11 | `routing`, `antenna`, `lvs` passed |
+| Routing, DRC and LVS | no DRC, the kit's decks with the density rules, no waiver | `routing`, `antenna`, `drc` 3 of 3, `lvs` 11 of 11 | `routing`, `antenna`, `drc` 3 of 3, `lvs` 11 of 11 |
 | Static IR drop | within 3 % per rail | VDD 0.137 %, VSS 0.209 % | `ir` 2 of 2 |
 | Power | | 148.4 mW, workload at the typical corner, 31.6 mW of it in the clock (run 021: 201.5 and 83.9 mW) | `power` 4 of 4 |
 | Spare cells | at least 3 % of cell area, 150 um from every core point | 3.37 %, 126.3 um for every type | 12 of them used |
@@ -58,14 +60,10 @@ Figures in bold miss their target.
 
 ## Status
 
-Release 1.1 comes from run 023, and its tag v1.1 is set once both steppings
-and both release runs give SIGNOFF PASS. A passes the `signoff` command (SIGNOFF
-PASS, 28 checks) and every project check, the clock tree included, so
-`signoff/pending` is empty. B's sign-off had passed every check but `drc`
-when this was written, and `signoff run --release` was running on A. Until
-both give SIGNOFF PASS, with `--release` on each, the design is **not signed
-off** as a whole. The run's record gives what was still running and what
-ended after it.
+Release 1.1 is signed off on both steppings: run 024 gives SIGNOFF PASS for
+`sloe_pxp` and `sloe_pxp_b` in both modes at every corner, with `--release`
+on each, every project check passes (the clock tree included), the
+base-layer XOR is empty, and `signoff/pending` is empty. Its tag is v1.1.
 
 The `clk` tree is a designed structure of seven equal stages, balanced by
 drive strength, with 325 delay cells ahead of early leaves (run 021:
@@ -73,14 +71,18 @@ drive strength, with 325 delay cells ahead of early leaves (run 021:
 delayed the early leaves on sign-off's extraction (specification, section
 10.3, and `runs/023-release.rst`).
 
-Another weakness is known and open: `rtl` leaves 43 of A's 37,990 compare
-points to 20,000 random cycles, not to a proof.
+Two weaknesses are known and open. `rtl` leaves 43 of A's 37,990 compare
+points (45 of B's 38,003) to 20,000 random cycles, not to a proof. And B's
+`rtl` wants most of an hour with little else running: a B sign-off beside a
+10-thread flow and another sign-off failed it after an hour on its first read
+of the RTL, where the same check on the same files passed in 28 to 35 minutes
+otherwise (`runs/023-release.rst`, section 6).
 
 Mutant 93 of sign-off's draw, the lost reset of `u_input.coord_write_enable`,
 survived in both steppings up to run 021. The testbench's SRAM models now
 check every macro port at each `clk` edge of a core reset (specification,
-section 9.2), and sign-off's `mutants` catches it in A of run 023 in the
-`mem_reset` run and in B in the `core_reset` run. A two-state run does not judge the first edge of the
+section 9.2), and sign-off's `mutants` catches it in both steppings of run
+024, in the `mem_reset` run. A two-state run does not judge the first edge of the
 power-on reset, which the four-state reset bench on the routed netlists does.
 
 The RTL is frozen (specification, section 14): the RTL, the port list and the
