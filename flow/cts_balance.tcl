@@ -16,29 +16,7 @@ set block [ord::get_db_block]
 # Routed estimate
 # The upper nets of the tree cross the macro rows, which the placement
 # estimate does not see, so the sinks are timed on a global route.
-set tech [ord::get_db_tech]
-foreach {name level} [list MIN_ROUTING_LAYER [$block getMinRoutingLayer] MAX_ROUTING_LAYER [$block getMaxRoutingLayer]] {
-    if {![info exists ::env($name)]} {
-        set ::env($name) [[$tech findRoutingLayer $level] getName]
-    }
-}
-source $::env(SLOE_ROOT)/flow/route_prepare.tcl
-proc sloe_balance_estimate {} {
-    global_route -allow_congestion
-    estimate_parasitics -global_routing
-}
-
-proc sloe_arrival {pin} {
-    set vertex [lindex [$pin vertices] 0]
-    set latest -1
-    set paths [$vertex path_iterator rise max]
-    while {[$paths has_next]} {
-        set path [$paths next]
-        set latest [expr {max($latest, [$path arrival])}]
-    }
-    $paths finish
-    return [expr {$latest * 1e9}]
-}
+source $::env(SLOE_ROOT)/flow/cts_route.tcl
 
 # Tree levels by name, and the leaves below each driver
 proc sloe_level {inst} {
@@ -89,13 +67,13 @@ foreach inst [$block getInsts] {
     dict set below [$inst getName] [expr {$level eq "leaf" ? [list $inst] : [sloe_below $inst]}]
 }
 
-sloe_balance_estimate
+sloe_clock_estimate
 set pass 0
 foreach level $balance_levels {
     incr pass
     if {$pass > 1} {
         detailed_placement
-        sloe_balance_estimate
+        sloe_clock_estimate
     }
     sta::find_timing_cmd 1
 
@@ -105,7 +83,7 @@ foreach level $balance_levels {
         set sum 0.0
         set count 0
         foreach pin [get_pins -of_objects [get_nets [[[$leaf getFirstOutput] getNet] getName]] -filter "direction == input"] {
-            set sum [expr {$sum + [sloe_arrival $pin]}]
+            set sum [expr {$sum + [sloe_clock_arrival $pin]}]
             incr count
         }
         dict set leaf_time [$leaf getName] [expr {$sum / $count}]
@@ -145,12 +123,12 @@ foreach level $balance_levels {
 }
 
 detailed_placement
-sloe_balance_estimate
+sloe_clock_estimate
 sta::find_timing_cmd 1
 set times {}
 foreach leaf [dict get $drivers leaf] {
     foreach pin [get_pins -of_objects [get_nets [[[$leaf getFirstOutput] getNet] getName]] -filter "direction == input"] {
-        lappend times [sloe_arrival $pin]
+        lappend times [sloe_clock_arrival $pin]
     }
 }
 set times [lsort -real $times]

@@ -16,40 +16,9 @@ set trim_cells     {sg13g2_buf_2 0.12 sg13g2_dlygate4sd1_1 0.25 sg13g2_dlygate4s
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# The leaves are timed on global routes, with the routing stage's layers and
-# capacities, because the register tree's upper nets cross the macro rows
-# through their channels and the placement estimate misses those detours by
-# up to 0.3 ns. A global route of the whole design takes under a minute here,
-# and the routing stage routes again from scratch.
-# The tree stage does not get the routing layers from the flow, so they are
-# taken from the database, where the floorplan set them.
-set tech [ord::get_db_tech]
-foreach {name level} [list MIN_ROUTING_LAYER [$block getMinRoutingLayer] MAX_ROUTING_LAYER [$block getMaxRoutingLayer]] {
-    if {![info exists ::env($name)]} {
-        set ::env($name) [[$tech findRoutingLayer $level] getName]
-    }
-}
-source $::env(SLOE_ROOT)/flow/route_prepare.tcl
-proc sloe_trim_estimate {} {
-    global_route -allow_congestion
-    estimate_parasitics -global_routing
-}
-sloe_trim_estimate
-
-# Latest arrival of clk at a pin, in ns
-proc sloe_clock_arrival {pin} {
-    set vertex [lindex [$pin vertices] 0]
-    set latest -1
-    set paths [$vertex path_iterator rise max]
-    while {[$paths has_next]} {
-        set path [$paths next]
-        if {[$path arrival] > $latest} {
-            set latest [$path arrival]
-        }
-    }
-    $paths finish
-    return [expr {$latest * 1e9}]
-}
+# The leaves are timed on global routes (cts_route.tcl).
+source $::env(SLOE_ROOT)/flow/cts_route.tcl
+sloe_clock_estimate
 
 # Leaves of clk: driver instance, its clock input and the sink pins
 proc sloe_clock_leaves {block} {
@@ -265,7 +234,7 @@ for {set pass 1} {$pass <= $trim_passes} {incr pass} {
         break
     }
     detailed_placement
-    sloe_trim_estimate
+    sloe_clock_estimate
 }
 set kept 0
 dict for {name cells} $chains {

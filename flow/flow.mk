@@ -62,7 +62,7 @@ $(eval $(call flow_stamp,yosys,Design and kit|Synthesis,,$(SLOE_RTL_FILES) $(SLO
 $(eval $(call flow_stamp,synth,Design and kit,$(FLOW_RESULTS)/1_2_yosys.v,$(FLOW_SDC) $(SLOE_ROOT)/flow/layer_rc.tcl))
 $(eval $(call flow_stamp,floorplan,Floorplan,$(FLOW_RESULTS)/1_synth.odb,$(FLOW_RESULTS)/1_synth.sdc $(FLOW_FLOORPLAN_FILES)))
 $(eval $(call flow_stamp,place,Placement,$(FLOW_RESULTS)/2_floorplan.odb,$(FLOW_RESULTS)/2_floorplan.sdc $(addprefix $(SLOE_ROOT)/flow/,scan_stitch.tcl netlist.tcl bands.tcl resize.tcl place_repair.tcl supplies.tcl)))
-$(eval $(call flow_stamp,cts,Clock tree,$(FLOW_RESULTS)/3_place.odb,$(FLOW_RESULTS)/3_place.sdc $(FLOW_SDC) $(addprefix $(SLOE_ROOT)/flow/,cts_prepare.tcl cts.tcl cts_tree.tcl cts_balance.tcl cts_trim.tcl supplies.tcl)))
+$(eval $(call flow_stamp,cts,Clock tree,$(FLOW_RESULTS)/3_place.odb,$(FLOW_RESULTS)/3_place.sdc $(FLOW_SDC) $(addprefix $(SLOE_ROOT)/flow/,cts_prepare.tcl cts.tcl cts_tree.tcl cts_balance.tcl cts_trim.tcl cts_route.tcl supplies.tcl)))
 $(eval $(call flow_stamp,grt,Routing,$(FLOW_RESULTS)/4_cts.odb,$(addprefix $(SLOE_ROOT)/flow/,route_prepare.tcl supplies.tcl)))
 $(eval $(call flow_stamp,route,Routing,$(FLOW_RESULTS)/5_1_grt.odb,))
 $(eval $(call flow_stamp,repair,Routing,$(FLOW_RESULTS)/5_2_route.odb,))
