@@ -21,6 +21,7 @@ help:
 	@echo "make signoff         A and B from a clean checkout to GDS, both sign-offs, checks and views"
 	@echo "make handoff         views of FLOW_VARIANT's routed results, read back"
 	@echo "make xor-base        base layers of XOR_B against XOR_A; xor-cases its bad inputs"
+	@echo "make power           power by class and unit of POWER_SIGNOFF; power-cases its bad inputs"
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -53,6 +54,25 @@ signoff-early: flow-gp
 signoff: flow-eco
 	$(MAKE) --no-print-directory flow-fill flow-settings FLOW_VARIANT=$$(cat $(FLOW_ECO))
 	FLOW_VARIANT=$$(cat $(FLOW_ECO)) bash scripts/signoff.sh
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+POWER_SIGNOFF ?= $(SIGNOFF_OUT)/release_a
+POWER_DIR     ?= build/power
+
+.PHONY: power power-cases
+
+# The breakdown of one sign-off output, kept beside the others
+power:
+	@mkdir -p $(POWER_DIR)
+	$(PYTHON_EXE) scripts/power_breakdown.py $(POWER_SIGNOFF) >$(POWER_DIR)/$(notdir $(POWER_SIGNOFF)).txt; \
+	    status=$$?; tail -1 $(POWER_DIR)/$(notdir $(POWER_SIGNOFF)).txt; exit $$status
+
+# The breakdown passes on the output as it is and fails on its bad copies
+power-cases:
+	PYTHON_EXE=$(PYTHON_EXE) bash scripts/power_cases.sh $(POWER_SIGNOFF) $(POWER_DIR)/cases
 
 distclean:
 	rm -rf build/*
