@@ -883,3 +883,121 @@ A later change to any of them needs a reason from a run report, a review case
 or a failing test, and its commit and run record name that reason. Flow
 scripts, constraints and checks are not frozen. The B-stepping changes are
 not RTL changes of A and follow section 13.
+
+15 Power
+========
+
+15.1 Figure and goal
+--------------------
+
+The power of the block is sign-off's ``power_mw``: the final netlist with its
+extracted parasitics at the typical corner in ``func``, with the activity of
+the testbench's workload run over its whole length (6,931 ``clk`` cycles in
+51.35 us). Release 1.1 (run 024) gives 148.4 mW on A and 148.5 mW on B. The
+goal is 133 mW or less on both steppings, 10 % below release 1.1, with the
+workload, the testbench and every other target unchanged.
+
+Sign-off charges a macro the energy of each of its Liberty states (a read of
+26.0 pJ, a write of 33.4 pJ) at the probability of the state, which it forms
+from the duties of ``MEN``, ``REN`` and ``WEN`` as if they were independent.
+A colour macro whose ``MEN`` and ``REN`` are one signal of duty d is charged
+d squared reads a cycle rather than d, so a cut in accesses lowers the figure
+by more than its share. The predictions below use sign-off's rule, and the
+access counts stand beside them.
+
+15.2 Breakdown of release 1.1
+-----------------------------
+
+The following table gives the power of run 024's A layout by class of cell,
+summed from sign-off's instance report by ``scripts/power_breakdown.py``.
+
+==============================  ======  ========  =====================================================
+Class                           Cells   mW        Of which
+==============================  ======  ========  =====================================================
+Flip-flops                      11,734  51.6      3.0 in the 520 spare flops; 6,382 ``clk`` flops
+                                                  are below no gate
+SRAM macros                     16      46.1      Texel banks 22.4, colour file 17.5, coordinate
+                                                  file 6.2
+``clk`` tree buffers            2,964   25.9      Leaves 15.4, local 5.0, unit 2.5, region 1.8
+Repair buffers                  20,738  11.6      Placement 5.6, gain 4.1, wire 1.4
+Logic                           55,598  7.2
+``mclk`` tree                   128     2.8       Leaves 2.0
+Clock gates                     632     1.9
+``clk`` tree delay cells        325     1.0
+Hold delay cells                593     0.3
+Total                                   148.4     Sign-off's ``clock_power_mw`` 31.6,
+                                                  ``sequential_power_mw`` 51.6,
+                                                  ``macro_power_mw`` 46.1,
+                                                  ``combinational_power_mw`` 19.2
+==============================  ======  ========  =====================================================
+
+By unit, the texel banks with their ports take 22.8 mW, the colour file
+20.0, the combiner 14.4, the output unit 9.4, the coordinate file 6.5, the
+input unit and the scheduler 5.9 each, each filter 5.6, and the ``clk`` tree
+26.9. A cell without a hierarchical name is counted in the unit of the first
+named cell or output port that its outputs reach.
+
+The following table gives the accesses of each macro group in the workload,
+as a fraction of the cycles, against those whose data the function uses.
+
+====================  ==========  ======================  ==================================================
+Group                 Access      Release 1.1             Used by the function
+====================  ==========  ======================  ==================================================
+Texel banks           Read        0.761                   0.559: lanes that complete, in stages whose
+                                                          operands or KEEP take the texel
+Texel banks           Write       0.046                   0.046: fills
+Colour copy A         Read        0.595                   0.484: stages that select operand X
+Colour copy A         Write       0.668                   0.444: results and register 4 that a later
+                                                          stage reads as X
+Colour copy B         Read        0.316                   0.111: stages that select operand Y
+Colour copy B         Write       0.668                   0.075: as for copy A, as Y
+Coordinate file       Read        0.768                   0.768: every lookup
+Coordinate file       Write       0.443                   0.443: the sets that the stages use
+====================  ==========  ======================  ==================================================
+
+Every lookup reads its four banks in P4, before the hit is known, and every
+write-back and register 4 write goes to both colour copies. In the workload's
+eight-stage program about a third of the stages use no texel, and in its
+two-stage program no stage selects operand Y.
+
+The gates of section 9.3 are open in 0.66 to 0.76 of the cycles in the
+texture address, filter and combiner pipelines and almost never in the
+configuration, offset and tag groups. Three large groups of flops have a load
+enable that is rarely true and no gate: the reorder buffer's 16 entries
+(1,024 flops, 4.7 mW, one entry part loaded per issue), the fill engine's
+holding buffer and write data (about 400 flops, 1.9 mW, loaded only while a
+line arrives) and the fill channel's ``mclk`` FIFO (520 flops, 2.3 mW, and
+most of the 2.0 mW of ``mclk``'s leaf buffers, loaded only on a beat). A flop
+on a free-running ``clk`` costs about 5 uW even when it reloads its own value,
+and one behind a gate that is mostly closed about 1.7 uW.
+
+15.3 Changes
+------------
+
+The following table gives each change, the figure that calls for it, the
+saving that the breakdown predicts and its cost. The changes keep the
+function exactly: the same issues, lookups, misses, fills, arbitration and
+pipeline depths, with only macro enables and clocks of idle registers
+changed.
+
+==================================  =====================================  ==========  ============================================
+Change                              Figure                                 Predicted   Cost
+==================================  =====================================  ==========  ============================================
+Colour copy read only when the      Colour macros 17.5 mW; copy B read     11.5 mW     A decode of the select fields in P7, and a
+stage selects its operand, and a    duty 0.316, writes 0.668 on both                   registered table of 32 bits that follows the
+copy written only when a later      copies                                             stage words, as ``written_before`` does
+stage reads the word from it
+Texel banks read only for lanes     Texel banks 22.4 mW; reads 0.761       5.5 mW      The tag compare reaches the bank-enable flops
+that complete, in stages that use   against 0.559 used                                 as it reaches ``lk_done``, one AND more; a
+their texel                                                                            16-bit table of the stage words
+Clock gates on the reorder buffer   Flops 51.6 mW, leaf buffers 15.4 mW;   8.8 mW      Gate enables are timed to the gate's clock,
+entries, the fill engine's buffers  the three groups 8.9 mW and mclk                   about 0.4 ns earlier than the flops'; the
+and the ``mclk`` FIFO entries       leaves 2.0 mW                                      enable multiplexers of about 2,000 flops go
+==================================  =====================================  ==========  ============================================
+
+Together they predict 25.8 mW, or 122.6 mW on A. No change moves a clock pin
+to another depth, because a gated unit of the tree replaces an ungated one
+with the same number of stages, so hold at the fast corner keeps its margin.
+The clock tree's delay cells (0.9 mW) and the repair buffers (about 11 mW) are
+left as they are: the first is small, and the second falls with the activity
+of the nets they drive.
