@@ -250,9 +250,16 @@ module combiner
         end
     end
 
-    // Colour file read, address registered in the colour file for C0
-    assign read_enable_x = valid[7] && x_source_7 == SOURCE_FILE;
-    assign read_enable_y = valid[7] && y_source_7 == SOURCE_FILE;
+    // Colour file read, address registered in the colour file for C0. A copy
+    // is read only when some source selects its operand.
+    logic x_used_7;
+    logic y_used_7;
+
+    assign x_used_7 = sel_a[7] == 3'd1 || sel_b[7] == 3'd1 || sel_c[7] == 3'd1 || sel_d[7] == 3'd1;
+    assign y_used_7 = sel_a[7] == 3'd2 || sel_b[7] == 3'd2 || sel_c[7] == 3'd2 || sel_d[7] == 3'd2;
+
+    assign read_enable_x = valid[7] && x_used_7 && x_source_7 == SOURCE_FILE;
+    assign read_enable_y = valid[7] && y_used_7 && y_source_7 == SOURCE_FILE;
     assign read_addr_x   = {slot[7], pair[7], reg_x[7]};
     assign read_addr_y   = {slot[7], pair[7], reg_y[7]};
 
