@@ -17,9 +17,11 @@ module color_file (
     input               wb_valid,
     input        [7:0]  wb_addr,
     input        [1:0]  wb_lanes,
+    input        [1:0]  wb_copies,
     input        [87:0] wb_data,
 
     input               reg4_valid,
+    input        [1:0]  reg4_copies,
     input        [7:0]  reg4_addr,
     input        [87:0] reg4_data
 );
@@ -54,7 +56,8 @@ module color_file (
 
     // Port B has one set of registers per copy, because the two copies lie
     // in rows on either side of the combiner band. Write-back has priority,
-    // and the input unit only asks when port B is free.
+    // and the input unit only asks when port B is free. A copy is written
+    // only when some stage reads the word from it.
     logic        write_enable [2];
     logic [7:0]  write_addr   [2];
     logic [95:0] write_data   [2];
@@ -75,7 +78,7 @@ module color_file (
             if (!rst_n) begin
                 enable <= 1'b0;
             end else begin
-                enable <= wb_valid || reg4_valid;
+                enable <= (wb_valid && wb_copies[copy]) || (reg4_valid && reg4_copies[copy]);
             end
         end
 

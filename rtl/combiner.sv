@@ -14,6 +14,7 @@ module combiner
     input  [4*COLOR_BITS-1:0]           inits,
     input  [3:0]                        last_stage,
     input  [STAGES*4-1:0]               written_before,
+    input  [STAGES*2-1:0]               dest_copies,
 
     input                               lk_valid,
     input  [3:0]                        lk_slot,
@@ -40,6 +41,7 @@ module combiner
     output logic                        wb_valid,
     output logic [7:0]                  wb_addr,
     output logic [1:0]                  wb_lanes,
+    output logic [1:0]                  wb_copies,
     output logic [87:0]                 wb_data,
 
     output logic                        result_valid,
@@ -146,6 +148,7 @@ module combiner
     logic [1:0] scale_6;
     logic       clamp_6;
     logic [1:0] dest_6;
+    logic [1:0] copies_6;
 
     always_comb begin
         reg_x_6   = '0;
@@ -160,6 +163,7 @@ module combiner
         scale_6   = '0;
         clamp_6   = '0;
         dest_6    = '0;
+        copies_6  = '0;
         for (int n = 0; n < STAGES; n++) begin
             if (stage_select[n]) begin
                 reg_x_6   = reg_x_6   | word[n][REG_X_LSB +: 3];
@@ -174,6 +178,7 @@ module combiner
                 scale_6   = scale_6   | word[n][SCALE_LSB +: 2];
                 clamp_6   = clamp_6   | word[n][CLAMP_BIT];
                 dest_6    = dest_6    | word[n][DEST_LSB +: 2];
+                copies_6  = copies_6  | dest_copies[n*2 +: 2];
             end
         end
     end
@@ -190,6 +195,7 @@ module combiner
     logic [1:0] scale    [7:11];
     logic       clamp    [7:11];
     logic [1:0] dest     [7:12];
+    logic [1:0] copies   [7:12];
     logic [1:0] x_source_7;
     logic [1:0] y_source_7;
     logic [1:0] x_source_8;
@@ -208,6 +214,7 @@ module combiner
         scale[7]   <= scale_6;
         clamp[7]   <= clamp_6;
         dest[7]    <= dest_6;
+        copies[7]  <= copies_6;
 
         sel_a[8] <= sel_a[7];
         sel_b[8] <= sel_b[7];
@@ -224,7 +231,8 @@ module combiner
             clamp[k] <= clamp[k-1];
         end
         for (int k = 8; k <= 12; k++) begin
-            dest[k] <= dest[k-1];
+            dest[k]   <= dest[k-1];
+            copies[k] <= copies[k-1];
         end
 
         x_source_8 <= x_source_7;
@@ -590,11 +598,12 @@ module combiner
     // Write-back and result
     // ========================================================================
 
-    assign wb_next  = valid[11] && !last[11];
-    assign wb_valid = valid[12] && !last[12];
-    assign wb_addr  = {slot[12], pair[12], 1'b0, dest[12]};
-    assign wb_lanes = lanes[12];
-    assign wb_data  = {lane_result[1], lane_result[0]};
+    assign wb_next   = valid[11] && !last[11];
+    assign wb_valid  = valid[12] && !last[12];
+    assign wb_addr   = {slot[12], pair[12], 1'b0, dest[12]};
+    assign wb_lanes  = lanes[12];
+    assign wb_copies = copies[12];
+    assign wb_data   = {lane_result[1], lane_result[0]};
 
     assign result_valid = valid[14] && last[14];
     assign result_pair  = pair[14];

@@ -33,7 +33,9 @@ module config_regs
     output logic [3:0]                 last_stage,
     output logic [1:0]                 uses_set,
     output logic                       uses_reg4,
-    output logic [STAGES*4-1:0]        written_before
+    output logic [STAGES*4-1:0]        written_before,
+    output logic [STAGES*2-1:0]        dest_copies,
+    output logic [1:0]                 reg4_copies
 );
 
     logic [STAGE_BITS-1:0] stage_reg   [STAGES];
@@ -364,6 +366,9 @@ module config_regs
     logic [1:0]          uses_set_next;
     logic                uses_reg4_next;
     logic [STAGES*4-1:0] written_next;
+    logic [STAGES*2-1:0] dest_copies_next;
+    logic [1:0]          reg4_copies_next;
+    logic [1:0]          operand_used [STAGES];
 
     always_comb begin
         logic found;
@@ -396,17 +401,73 @@ module config_regs
         end
     end
 
+    // Operands used per stage
+    always_comb begin
+        for (int n = 0; n < STAGES; n++) begin
+            for (int copy = 0; copy < 2; copy++) begin
+                operand_used[n][copy] = stage_reg[n][SEL_A_LSB +: 3] == 3'(copy + 1)
+                                     || stage_reg[n][SEL_B_LSB +: 3] == 3'(copy + 1)
+                                     || stage_reg[n][SEL_C_LSB +: 3] == 3'(copy + 1)
+                                     || stage_reg[n][SEL_D_LSB +: 3] == 3'(copy + 1);
+            end
+        end
+    end
+
+    // A stage's result is needed in a copy when a later stage up to the last
+    // reads it there before another stage writes the same register. The scan
+    // runs back from stage 15 and marks, per copy and register, a read that
+    // still waits for its writer.
+    always_comb begin
+        logic [3:0] waiting [2];
+        logic [2:0] reg_code;
+
+        reg4_copies_next = 2'b00;
+        for (int n = 0; n < STAGES; n++) begin
+            if (4'(n) <= last_next) begin
+                for (int copy = 0; copy < 2; copy++) begin
+                    reg_code = stage_reg[n][(copy == 0 ? REG_X_LSB : REG_Y_LSB) +: 3];
+                    if (operand_used[n][copy] && reg_code == 3'd4) begin
+                        reg4_copies_next[copy] = 1'b1;
+                    end
+                end
+            end
+        end
+
+        waiting[0] = 4'b0000;
+        waiting[1] = 4'b0000;
+        for (int n = STAGES - 1; n >= 0; n--) begin
+            for (int copy = 0; copy < 2; copy++) begin
+                reg_code = stage_reg[n][(copy == 0 ? REG_X_LSB : REG_Y_LSB) +: 3];
+                dest_copies_next[n*2 + copy] = waiting[copy][stage_reg[n][DEST_LSB +: 2]];
+
+                // Stages past a LAST never run, and the last stage writes nothing
+                if (stage_reg[n][LAST_BIT]) begin
+                    waiting[copy] = 4'b0000;
+                end else begin
+                    waiting[copy][stage_reg[n][DEST_LSB +: 2]] = 1'b0;
+                end
+                if (operand_used[n][copy] && !reg_code[2]) begin
+                    waiting[copy][reg_code[1:0]] = 1'b1;
+                end
+            end
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             last_stage     <= 4'd15;
             uses_set       <= 2'b01;
             uses_reg4      <= 1'b0;
             written_before <= '0;
+            dest_copies    <= '0;
+            reg4_copies    <= 2'b00;
         end else begin
             last_stage     <= last_next;
             uses_set       <= uses_set_next;
             uses_reg4      <= uses_reg4_next;
             written_before <= written_next;
+            dest_copies    <= dest_copies_next;
+            reg4_copies    <= reg4_copies_next;
         end
     end
 

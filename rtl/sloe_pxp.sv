@@ -82,6 +82,8 @@ module sloe_pxp
     logic [1:0]                       uses_set;
     logic                             uses_reg4;
     logic [STAGES*4-1:0]              written_before;
+    logic [STAGES*2-1:0]              dest_copies;
+    logic [1:0]                       reg4_copies;
 
     logic        cfg_write_valid;
     logic [7:0]  cfg_write_addr;
@@ -119,7 +121,9 @@ module sloe_pxp
         .last_stage       (last_stage),
         .uses_set         (uses_set),
         .uses_reg4        (uses_reg4),
-        .written_before   (written_before)
+        .written_before   (written_before),
+        .dest_copies      (dest_copies),
+        .reg4_copies      (reg4_copies)
     );
 
     // ========================================================================
@@ -152,6 +156,7 @@ module sloe_pxp
     logic        wb_valid;
     logic [7:0]  wb_addr;
     logic [1:0]  wb_lanes;
+    logic [1:0]  wb_copies;
     logic [87:0] wb_data;
 
     assign core_idle = !(|slot_busy) && !combiner_busy;
@@ -360,8 +365,10 @@ module sloe_pxp
         .wb_valid      (wb_valid),
         .wb_addr       (wb_addr),
         .wb_lanes      (wb_lanes),
+        .wb_copies     (wb_copies),
         .wb_data       (wb_data),
         .reg4_valid    (reg4_write_valid),
+        .reg4_copies   (reg4_copies),
         .reg4_addr     (reg4_write_addr),
         .reg4_data     (reg4_write_data)
     );
@@ -375,6 +382,7 @@ module sloe_pxp
         .inits              (inits),
         .last_stage         (last_stage),
         .written_before     (written_before),
+        .dest_copies        (dest_copies),
         .lk_valid           (lk_valid),
         .lk_slot            (lk_slot),
         .lk_pair            (lk_pair),
@@ -397,6 +405,7 @@ module sloe_pxp
         .wb_valid           (wb_valid),
         .wb_addr            (wb_addr),
         .wb_lanes           (wb_lanes),
+        .wb_copies          (wb_copies),
         .wb_data            (wb_data),
         .result_valid       (result_valid),
         .result_pair        (result_pair),
