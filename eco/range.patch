@@ -64,7 +64,7 @@
      // ========================================================================
 --- a/sloe_pxp.sv
 +++ b/sloe_pxp.sv
-@@ -94,6 +94,7 @@
+@@ -96,6 +96,7 @@
      logic [43:0] status_value;
      logic        error_set;
      logic        quad_accepted;
@@ -72,7 +72,7 @@
  
      config_regs u_config (
          .clk              (clk),
-@@ -110,6 +111,7 @@
+@@ -112,6 +113,7 @@
          .status_value     (status_value),
          .error_set        (error_set),
          .quad_accepted    (quad_accepted),
@@ -80,7 +80,7 @@
          .stage_words      (stage_words),
          .tex_desc         (tex_desc),
          .matrices         (matrices),
-@@ -328,7 +330,8 @@
+@@ -333,7 +335,8 @@
          .fill_rsp_valid   (fill_rsp_valid),
          .fill_rsp_ready   (fill_rsp_ready),
          .fill_rsp_data    (fill_rsp_data),
@@ -100,7 +100,7 @@
  
      output       [STAGES*STAGE_BITS-1:0]     stage_words,
      output       [DESCRIPTORS*DESC_BITS-1:0] tex_desc,
-@@ -224,12 +225,19 @@
+@@ -226,12 +227,19 @@
          end
      end
  

@@ -4,7 +4,7 @@
 
 --- a/combiner.sv
 +++ b/combiner.sv
-@@ -256,10 +256,10 @@
+@@ -271,10 +271,10 @@
      assign read_addr_x   = {slot[7], pair[7], reg_x[7]};
      assign read_addr_y   = {slot[7], pair[7], reg_y[7]};
  
