@@ -12,6 +12,7 @@ module texel_cache (
     input                   p4_pair,
     input  [3:0]            p4_stage,
     input  [1:0]            p4_lanes,
+    input  [1:0]            read_lanes,
     input  [7:0]            hit,
     input  [23:0]           base,
     input  [8*14-1:0]       tile_offset,
@@ -241,8 +242,9 @@ module texel_cache (
     // ========================================================================
 
     // Fill writes take the slot of a pick that the scheduler skipped, and
-    // write the same word address in both copies of each bank. Lookups read
-    // before the hit is known, which keeps the compare off this path.
+    // write the same word address in both copies of each bank. A lane's
+    // banks are read only when the issue completes and the stage uses its
+    // texel, so the tag compare reaches these flops as it reaches lk_done.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             bank_enable <= '0;
@@ -250,7 +252,7 @@ module texel_cache (
         end else begin
             for (int lane = 0; lane < 2; lane++) begin
                 for (int bank = 0; bank < 4; bank++) begin
-                    bank_enable[lane*4 + bank] <= write_issue || (p4_valid && p4_lanes[lane]);
+                    bank_enable[lane*4 + bank] <= write_issue || (read_lanes[lane] && all_hit);
                     bank_write[lane*4 + bank]  <= write_issue;
                 end
             end
@@ -261,7 +263,7 @@ module texel_cache (
         for (int k = 0; k < 8; k++) begin
             if (write_issue) begin
                 bank_address[k*8 +: 8] <= write_addr;
-            end else if (p4_valid) begin
+            end else if (read_lanes[k/4]) begin
                 bank_address[k*8 +: 8] <= bank_addr[k*8 +: 8];
             end
         end
@@ -275,6 +277,8 @@ module texel_cache (
         if (rst_n) begin
             assert (!(write_issue && p4_valid))
                 else $error("fill write in a lookup slot");
+            assert ((read_lanes & ~(p4_valid ? p4_lanes : 2'b00)) == 2'b00)
+                else $error("bank read for lanes %b outside the lookup", read_lanes);
             assert (owner_valid || want == 32'd0)
                 else $error("want bits set with no owner");
             assert (!(owner_valid && want[owner]))

@@ -66,6 +66,7 @@ module texture_unit (
     localparam int STAGE_BITS = 36;
     localparam int DESC_BITS  = 33;
     localparam int TEX_LSB    = 28;
+    localparam int SEL_LSB    = 6;
     localparam int MATRIX_LSB = 32;
     localparam int KEEP_BIT   = 34;
 
@@ -88,6 +89,33 @@ module texture_unit (
         for (int n = 0; n < 16; n++) begin
             keep_stage[n]  = stage_words[n*STAGE_BITS + KEEP_BIT];
             keep_before[n] = |(keep_stage & ((16'd1 << n) - 16'd1));
+        end
+    end
+
+    // Stages whose texel is used, by an operand or by KEEP
+    logic [15:0] texel_used_next;
+    logic [15:0] texel_used;
+
+    always_comb begin
+        for (int n = 0; n < 16; n++) begin
+            texel_used_next[n] = stage_words[n*STAGE_BITS + KEEP_BIT];
+            for (int operand = 0; operand < 4; operand++) begin
+                // Texel colour (3) or texel alpha (7)
+                if (stage_words[n*STAGE_BITS + SEL_LSB + operand*3 +: 2] == 2'b11) begin
+                    texel_used_next[n] = 1'b1;
+                end
+            end
+        end
+    end
+
+    // The table follows a stage word write by one cycle, as the derived
+    // flags of the configuration do. The input unit waits those out before
+    // it takes the next pair, so no issue meets the old table.
+    always_ff @(posedge clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            texel_used <= '0;
+        end else begin
+            texel_used <= texel_used_next;
         end
     end
 
@@ -164,16 +192,21 @@ module texture_unit (
     logic        p4_keep;
     logic [23:0] p4_base;
     logic        p4_rgb565;
+    logic [1:0]  p4_read_lanes;
 
+    // The texel use is looked up in P3, so the bank enables of P4 add only
+    // the hit to it.
     always_ff @(posedge clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
-            p2_valid <= 1'b0;
-            p3_valid <= 1'b0;
-            p4_valid <= 1'b0;
+            p2_valid      <= 1'b0;
+            p3_valid      <= 1'b0;
+            p4_valid      <= 1'b0;
+            p4_read_lanes <= '0;
         end else begin
-            p2_valid <= iss_valid;
-            p3_valid <= p2_valid;
-            p4_valid <= p3_valid;
+            p2_valid      <= iss_valid;
+            p3_valid      <= p2_valid;
+            p4_valid      <= p3_valid;
+            p4_read_lanes <= (p3_valid && texel_used[p3_stage]) ? p3_lanes : 2'b00;
         end
     end
 
@@ -346,6 +379,7 @@ module texture_unit (
         .p4_pair      (p4_pair),
         .p4_stage     (p4_stage),
         .p4_lanes     (p4_lanes),
+        .read_lanes   (p4_read_lanes),
         .hit          (hit),
         .base         (p4_base),
         .tile_offset  (tile_offset),
@@ -517,7 +551,10 @@ module texture_unit (
     // ========================================================================
 
     logic        p5_keep;
-    logic [1:0]  p5_lanes;
+    logic [1:0]  p5_read_lanes;
+    logic [1:0]  p6_read_lanes;
+    logic [1:0]  p7_read_lanes;
+    logic [1:0]  p8_read_lanes;
     logic [1:0]  p6_lanes;
     logic [3:0]  p6_slot;
     logic        p6_pair;
@@ -534,23 +571,32 @@ module texture_unit (
     logic [3:0]  p8_stage;
     logic        p8_keep;
 
-    // The footprint moves to P6 for every lane looked up, hit or not, so the
-    // clock gate of that stage does not wait for the compare.
+    // The footprint moves to P6 for every lane whose stage uses its texel,
+    // hit or not, so the clock gate of that stage does not wait for the
+    // compare. From F1 the filter runs only for lanes whose banks were read.
+    // A lane that completes with its texel unused still gets tex_valid, but
+    // its texel register keeps the last texel it used.
     always_ff @(posedge clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
-            p5_lanes  <= '0;
-            p6_lanes  <= '0;
-            p7_lanes  <= '0;
-            p8_lanes  <= '0;
-            tex_valid <= 1'b0;
-            tex_lanes <= '0;
+            p5_read_lanes <= '0;
+            p6_read_lanes <= '0;
+            p7_read_lanes <= '0;
+            p8_read_lanes <= '0;
+            p6_lanes      <= '0;
+            p7_lanes      <= '0;
+            p8_lanes      <= '0;
+            tex_valid     <= 1'b0;
+            tex_lanes     <= '0;
         end else begin
-            p5_lanes  <= p4_valid ? p4_lanes : 2'b00;
-            p6_lanes  <= lk_done;
-            p7_lanes  <= p6_lanes;
-            p8_lanes  <= p7_lanes;
-            tex_valid <= p8_lanes != 2'b00;
-            tex_lanes <= p8_lanes;
+            p5_read_lanes <= p4_read_lanes;
+            p6_read_lanes <= p5_read_lanes & lk_done;
+            p7_read_lanes <= p6_read_lanes;
+            p8_read_lanes <= p7_read_lanes;
+            p6_lanes      <= lk_done;
+            p7_lanes      <= p6_lanes;
+            p8_lanes      <= p7_lanes;
+            tex_valid     <= p8_lanes != 2'b00;
+            tex_lanes     <= p8_lanes;
         end
     end
 
@@ -587,11 +633,11 @@ module texture_unit (
     texel_filter u_filter_l0 (
         .clk        (clk),
         .scan_en    (scan_en),
-        .load_p5    (p4_valid && p4_lanes[0]),
-        .load_p6    (p5_lanes[0]),
-        .load_p7    (p6_lanes[0]),
-        .load_p8    (p7_lanes[0]),
-        .load_p9    (p8_lanes[0]),
+        .load_p5    (p4_read_lanes[0]),
+        .load_p6    (p5_read_lanes[0]),
+        .load_p7    (p6_read_lanes[0]),
+        .load_p8    (p7_read_lanes[0]),
+        .load_p9    (p8_read_lanes[0]),
         .frac_u     (frac_u[0]),
         .frac_v     (frac_v[0]),
         .tap_bank   (tap_bank[0]),
@@ -604,11 +650,11 @@ module texture_unit (
     texel_filter u_filter_l1 (
         .clk        (clk),
         .scan_en    (scan_en),
-        .load_p5    (p4_valid && p4_lanes[1]),
-        .load_p6    (p5_lanes[1]),
-        .load_p7    (p6_lanes[1]),
-        .load_p8    (p7_lanes[1]),
-        .load_p9    (p8_lanes[1]),
+        .load_p5    (p4_read_lanes[1]),
+        .load_p6    (p5_read_lanes[1]),
+        .load_p7    (p6_read_lanes[1]),
+        .load_p8    (p7_read_lanes[1]),
+        .load_p9    (p8_read_lanes[1]),
         .frac_u     (frac_u[1]),
         .frac_v     (frac_v[1]),
         .tap_bank   (tap_bank[1]),
@@ -622,11 +668,15 @@ module texture_unit (
     // Assertions
     // ========================================================================
 
-    // A texel leaves a fixed four cycles after its bank read in F0
-    logic [1:0] read_lanes;
+    // A texel leaves a fixed four cycles after the F0 slot of its lookup.
+    // In that slot all four banks of a lane are read exactly when the lane
+    // completes and its stage uses the texel.
+    logic [7:0] bank_reads;
+    logic [7:0] reads_wanted;
     logic [1:0] done_history [4];
 
-    assign read_lanes = {|(bank_enable[7:4] & ~bank_write[7:4]), |(bank_enable[3:0] & ~bank_write[3:0])};
+    assign bank_reads   = bank_enable & ~bank_write;
+    assign reads_wanted = {{4{lk_done[1] && p5_read_lanes[1]}}, {4{lk_done[0] && p5_read_lanes[0]}}};
 
     always_ff @(posedge clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
@@ -638,8 +688,8 @@ module texture_unit (
             for (int k = 1; k < 4; k++) begin
                 done_history[k] <= done_history[k-1];
             end
-            assert ((lk_done & ~read_lanes) == 2'b00)
-                else $error("lanes %b done with no bank read", lk_done);
+            assert (bank_reads == reads_wanted)
+                else $error("bank reads %b in F0, lookup wants %b", bank_reads, reads_wanted);
             assert (fill_idle || !valid_sets[tag_set])
                 else $error("set %0d valid while its fill runs", tag_set);
             assert (tex_lanes == done_history[3] && tex_valid == (done_history[3] != 2'b00))
