@@ -179,12 +179,25 @@ module texture_unit_tb;
         return 1'b0;
     endfunction
 
-    // Random stage words: texture, matrix, keep and last
+    // The banks are read only for a texel that an operand or KEEP uses
+    function automatic logic texel_used(int n);
+        logic [35:0] word;
+        word = stage_word(n);
+        for (int operand = 0; operand < 4; operand++) begin
+            if (word[6 + operand*3 +: 2] == 2'b11) begin
+                return 1'b1;
+            end
+        end
+        return word[34];
+    endfunction
+
+    // Random stage words: operands, texture, matrix, keep and last
     task automatic random_stages(int stages, int indirect_percent);
         stage_words = '0;
         for (int n = 0; n < stages; n++) begin
             logic [35:0] word;
             word        = '0;
+            word[17:6]  = 12'($urandom);
             word[30:28] = 3'($urandom_range(7));
             word[27]    = n == stages - 1;
             word[34]    = $urandom_range(99) < 50;
@@ -432,7 +445,7 @@ module texture_unit_tb;
                             $error("second texel for context %0d stage %0d lane %0d", c, tex_stage, lane);
                             errors++;
                         end
-                        if (got !== want) begin
+                        if (texel_used(int'(tex_stage)) && got !== want) begin
                             $error("context %0d stage %0d lane %0d texel %08h, model %08h (descriptor %09h, s %04h, t %04h)",
                                    c, tex_stage, lane, got, want, descriptor(int'(stage_word(int'(tex_stage))[30:28])),
                                    coord_s[c][tex_stage][lane], coord_t[c][tex_stage][lane]);
