@@ -7,6 +7,7 @@ module output_unit
 (
     input               clk,
     input               rst_n,
+    input               scan_en,
 
     input               reserve_pair,
     input               reserve_status,
@@ -37,12 +38,15 @@ module output_unit
 
     localparam int E = ROB_ENTRIES;
 
-    logic [1:0]   written   [E];
-    logic         is_status [E];
-    logic         second    [E];
-    logic [63:0]  data      [E];
-    logic [4:0]   count;
-    logic [E-1:0] status_entry;
+    logic [1:0]         written [E];
+    // One gated clock per entry or part
+    /* verilator lint_off MULTIDRIVEN */
+    logic [E-1:0]       is_status;
+    logic [E-1:0]       second;
+    logic [E-1:0][63:0] data;
+    /* verilator lint_on MULTIDRIVEN */
+    logic [4:0]         count;
+    logic [E-1:0]       status_entry;
 
     // ========================================================================
     // Reservation
@@ -173,20 +177,40 @@ module output_unit
         end
     end
 
-    always_ff @(posedge clk) begin
-        for (int e = 0; e < E; e++) begin
-            if (write_entry[e] != 2'b00) begin
-                is_status[e] <= 1'b0;
-                second[e]    <= write_second;
-            end else if (status_write[e]) begin
-                is_status[e] <= 1'b1;
+    // Entry registers, gated per entry and per 16-bit part
+    for (genvar e = 0; e < E; e++) begin : g_entry
+        logic pair_write;
+        logic flag_clk;
+
+        assign pair_write = write_entry[e] != 2'b00;
+
+        clock_gate u_flag_gate (
+            .clk         (clk),
+            .enable      (pair_write || status_write[e]),
+            .test_enable (scan_en),
+            .gated_clk   (flag_clk)
+        );
+
+        always_ff @(posedge flag_clk) begin
+            is_status[e] <= !pair_write;
+            if (pair_write) begin
+                second[e] <= write_second;
             end
-            for (int k = 0; k < 4; k++) begin
-                if (write_part[e][k]) begin
-                    data[e][k*16 +: 16] <= result_pixels[k*16 +: 16];
-                end else if (status_part[e][k]) begin
-                    data[e][k*16 +: 16] <= status_word[k*16 +: 16];
-                end
+        end
+
+        for (genvar k = 0; k < 4; k++) begin : g_part
+            logic part_clk;
+
+            clock_gate u_part_gate (
+                .clk         (clk),
+                .enable      (write_part[e][k] || status_part[e][k]),
+                .test_enable (scan_en),
+                .gated_clk   (part_clk)
+            );
+
+            always_ff @(posedge part_clk) begin
+                data[e][k*16 +: 16] <= write_part[e][k] ? result_pixels[k*16 +: 16]
+                                                        : status_word[k*16 +: 16];
             end
         end
     end

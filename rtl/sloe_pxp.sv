@@ -412,6 +412,7 @@ module sloe_pxp
     output_unit u_output (
         .clk            (clk),
         .rst_n          (core_rst_n),
+        .scan_en        (scan_en),
         .reserve_pair   (rob_reserve),
         .reserve_status (cfg_read_valid),
         .rob_free       (rob_free),
