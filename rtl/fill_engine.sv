@@ -6,6 +6,7 @@ module fill_engine (
     input                   clk,
     input                   core_rst_n,
     input                   mem_rst_n_clk,
+    input                   scan_en,
 
     // Start from the owner logic
     input                   start_valid,
@@ -49,14 +50,16 @@ module fill_engine (
     localparam logic [1:0] RECEIVE = 2'd2;
     localparam logic [1:0] ABANDON = 2'd3;
 
-    logic [1:0]  state;
-    logic [3:0]  set;
-    logic [4:0]  beat;
-    logic [3:0]  held;
-    logic [63:0] holding [4];
-    logic        pending;
-    logic [3:0]  pending_word;
-    logic [4:0]  writes;
+    logic [1:0]       state;
+    logic [3:0]       set;
+    logic [4:0]       beat;
+    logic [3:0]       held;
+    /* verilator lint_off MULTIDRIVEN */
+    logic [3:0][63:0] holding;
+    /* verilator lint_on MULTIDRIVEN */
+    logic             pending;
+    logic [3:0]       pending_word;
+    logic [4:0]       writes;
 
     logic        mem_live;
     logic        mem_lost;
@@ -165,18 +168,34 @@ module fill_engine (
     // Holding buffer and write data
     // ========================================================================
 
-    always_ff @(posedge clk) begin
-        if (pop && !odd_row) begin
-            holding[column] <= head_data;
+    for (genvar c = 0; c < 4; c++) begin : g_column
+        logic column_clk;
+
+        clock_gate u_holding_gate (
+            .clk         (clk),
+            .enable      (pop && !odd_row && column == 2'(c)),
+            .test_enable (scan_en),
+            .gated_clk   (column_clk)
+        );
+
+        always_ff @(posedge column_clk) begin
+            holding[c] <= head_data;
         end
     end
 
+    logic write_clk;
+
+    clock_gate u_write_gate (
+        .clk         (clk),
+        .enable      (pop && odd_row),
+        .test_enable (scan_en),
+        .gated_clk   (write_clk)
+    );
+
     // Banks 0 to 3 are {v[0], x[0]}: the held beat is row v, the new one v+1
-    always_ff @(posedge clk) begin
-        if (pop && odd_row) begin
-            write_data   <= {head_data, holding[column]};
-            pending_word <= {beat[4:3], column};
-        end
+    always_ff @(posedge write_clk) begin
+        write_data   <= {head_data, holding[column]};
+        pending_word <= {beat[4:3], column};
     end
 
     // ========================================================================

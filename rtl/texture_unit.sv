@@ -387,6 +387,7 @@ module texture_unit (
         .clk           (clk),
         .core_rst_n    (core_rst_n),
         .mem_rst_n_clk (mem_rst_n_clk),
+        .scan_en       (scan_en),
         .start_valid   (fill_start),
         .start_line    (fill_line),
         .start_set     (fill_set),
