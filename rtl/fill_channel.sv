@@ -8,6 +8,7 @@ module fill_channel (
     input           mem_rst_n_clk,
     input           mclk,
     input           mem_rst_n,
+    input           scan_en,
 
     // Fill engine, clk
     input           req_valid,
@@ -57,6 +58,7 @@ module fill_channel (
     fill_channel_mclk u_mclk_half (
         .mclk           (mclk),
         .mem_rst_n      (mem_rst_n),
+        .scan_en        (scan_en),
         .req_toggle     (req_toggle),
         .req_addr       (req_addr_held),
         .read_gray      (read_gray),

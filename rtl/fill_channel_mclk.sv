@@ -5,6 +5,7 @@
 module fill_channel_mclk (
     input                   mclk,
     input                   mem_rst_n,
+    input                   scan_en,
 
     // From the clk half
     input                   req_toggle,
@@ -85,16 +86,18 @@ module fill_channel_mclk (
     // Beats land in port registers and enter the FIFO one cycle later.
     // Ready is a register too, so it is raised only while the FIFO has room
     // for every beat already taken plus one more.
-    logic [3:0]  write_count;
-    logic [3:0]  write_next;
-    logic [3:0]  read_count;
-    logic [3:0]  committed;
-    logic        beat;
-    logic        open_next;
-    logic        port_valid;
-    logic [63:0] port_data;
-    logic        port_last;
-    logic [64:0] words [8];
+    logic [3:0]       write_count;
+    logic [3:0]       write_next;
+    logic [3:0]       read_count;
+    logic [3:0]       committed;
+    logic             beat;
+    logic             open_next;
+    logic             port_valid;
+    logic [63:0]      port_data;
+    logic             port_last;
+    /* verilator lint_off MULTIDRIVEN */
+    logic [7:0][64:0] words;
+    /* verilator lint_on MULTIDRIVEN */
 
     always_comb begin
         for (int i = 0; i < 4; i++) begin
@@ -130,13 +133,20 @@ module fill_channel_mclk (
         port_last <= fill_rsp_last;
     end
 
-    always_ff @(posedge mclk) begin
-        if (port_valid) begin
-            words[write_count[2:0]] <= {port_last, port_data};
-        end
-    end
-
     for (genvar i = 0; i < 8; i++) begin : g_words
+        logic entry_clk;
+
+        clock_gate u_entry_gate (
+            .clk         (mclk),
+            .enable      (port_valid && write_count[2:0] == 3'(i)),
+            .test_enable (scan_en),
+            .gated_clk   (entry_clk)
+        );
+
+        always_ff @(posedge entry_clk) begin
+            words[i] <= {port_last, port_data};
+        end
+
         assign fifo_words[i*65 +: 65] = words[i];
     end
 

@@ -418,6 +418,7 @@ module texture_unit (
         .mem_rst_n_clk  (mem_rst_n_clk),
         .mclk           (mclk),
         .mem_rst_n      (mem_rst_n),
+        .scan_en        (scan_en),
         .req_valid      (req_valid),
         .req_addr       (req_addr),
         .req_ready      (req_ready),
