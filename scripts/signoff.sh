@@ -31,6 +31,7 @@ start() {
     local name=$1
     shift
     echo "== $name started $(date -u +%H:%M:%S)"
+    rm -f "$logs/$name.status"
     ( "$@" >"$logs/$name.log" 2>&1; echo $? >"$logs/$name.status" ) &
     eval "pid_$name=\$!"
     steps+=("$name")
@@ -84,6 +85,21 @@ start gate_b make --no-print-directory gate GATE_DB="$results_b/6_final.odb" GAT
     GATE_STEPPING=b
 start xor_base make --no-print-directory check-b ECO_FROM="$variant" ECO_VARIANT="$stepping_b"
 start handoff_b make --no-print-directory handoff FLOW_VARIANT="$stepping_b"
+
+# ==============================================================================
+# Power breakdown of each sign-off, once it has ended
+# ==============================================================================
+
+# after STEP COMMAND...: the command once STEP has written its status
+after() {
+    local step=$1
+    shift
+    while [ ! -e "$logs/$step.status" ]; do sleep 20; done
+    "$@"
+}
+
+start power_a after signoff_a make --no-print-directory power power-cases POWER_SIGNOFF="build/signoff/full_$variant"
+start power_b after signoff_b make --no-print-directory power power-cases POWER_SIGNOFF="build/signoff/full_$stepping_b"
 finish
 total=${#steps[@]}
 

@@ -104,3 +104,13 @@ reason = "FIFO words are read only after the synchronized write pointer shows th
 what   = "constant_output"
 names  = ["pix_data[76]", "pix_data[77]"]
 reason = "header bits 13:12 of the blender link are zero (sloe-pxp interface, section 4)"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# Release 1.2 recovers at least 10 % of release 1.1's 148.4 mW on the same
+# workload, corner and mode (specification, section 15)
+[[goal]]
+figure = "power_mw"
+max    = 133
