@@ -112,7 +112,7 @@ Register turnaround of 6 cycles    A stage reads in C0 and writes in C5, and a r
                                    MATRIX != 0, so that the KEEP texel written at the end of P9     read addresses a word whose write is still
                                    is seen in P2 of the next issue                                  pending in C1 to C5
 Texel hit within 8 cycles of F0    The texel is registered at the end of F3 (P8) and consumed in    In ``texture_unit``, ``tex_valid`` follows
-                                   C2 (P10), which is F0 + 5                                        the F0 bank read of its issue by a fixed
+                                   C2 (P10), which is F0 + 5                                        the F0 lookup slot of its issue by a fixed
                                                                                                     count of at most 8. In ``combiner``, the
                                                                                                     texel arrives in P9 with its own issue
 =================================  ===============================================================  ============================================
@@ -165,9 +165,11 @@ The following table gives the use of each port.
 ===============  ================================================================  ================================================================
 Group            Read                                                              Write
 ===============  ================================================================  ================================================================
-Texel banks      Single port. Lookup read in F0                                    Fill write in an F0 slot that a held pick leaves empty
-Colour file      Port A in C0. Copy A reads REG_X, copy B reads REG_Y              Port B of both copies. Write-back in C5, with priority over the
-                                                                                   input unit's register 4 writes
+Texel banks      Single port. Lookup read in F0, for each lane whose lookup        Fill write in an F0 slot that a held pick leaves empty
+                 completes in a stage that uses its texel
+Colour file      Port A in C0. Copy A reads REG_X when the stage selects operand   Port B. Write-back in C5, with priority over the input unit's
+                 X, copy B reads REG_Y when it selects Y                           register 4 writes, to each copy from which a later stage reads
+                                                                                   the register
 Coordinate file  Port A, address in P0                                             Port B, from the input unit
 ===============  ================================================================  ================================================================
 
@@ -423,7 +425,10 @@ netlist carry the same gates. The gated groups are:
 * the configuration registers,
 * each lane's texture address, filter and combiner pipeline registers,
 * the indirect offset registers,
-* the tags.
+* the tags,
+* each reorder-buffer entry, in four parts and its flags,
+* the fill engine's holding buffer, by column, and its write data,
+* each entry of the fill channel's FIFO, on ``mclk``.
 
 9.4 Scan
 --------
@@ -884,6 +889,12 @@ or a failing test, and its commit and run record name that reason. Flow
 scripts, constraints and checks are not frozen. The B-stepping changes are
 not RTL changes of A and follow section 13.
 
+After release 1.1 the RTL changed for power only, with the reasons of
+section 15: the colour copies' read and write enables, the texel banks' read
+enable and the clock gates on three register groups. Ports, pin order,
+cycle timing and function are unchanged, and the frozen items are those of
+the release 1.2 commit.
+
 15 Power
 ========
 
@@ -943,7 +954,7 @@ as a fraction of the cycles, against those whose data the function uses.
 ====================  ==========  ======================  ==================================================
 Group                 Access      Release 1.1             Used by the function
 ====================  ==========  ======================  ==================================================
-Texel banks           Read        0.761                   0.559: lanes that complete, in stages whose
+Texel banks           Read        0.761                   0.554: lanes that complete, in stages whose
                                                           operands or KEEP take the texel
 Texel banks           Write       0.046                   0.046: fills
 Colour copy A         Read        0.595                   0.484: stages that select operand X
@@ -955,10 +966,10 @@ Coordinate file       Read        0.768                   0.768: every lookup
 Coordinate file       Write       0.443                   0.443: the sets that the stages use
 ====================  ==========  ======================  ==================================================
 
-Every lookup reads its four banks in P4, before the hit is known, and every
-write-back and register 4 write goes to both colour copies. In the workload's
-eight-stage program about a third of the stages use no texel, and in its
-two-stage program no stage selects operand Y.
+In release 1.1 every lookup reads its four banks in F0, whether it hits or
+not, and every write-back and register 4 write goes to both colour copies. In
+the workload's eight-stage program about a third of the stages use no texel,
+and in its two-stage program no stage selects operand Y.
 
 The gates of section 9.3 are open in 0.66 to 0.76 of the cycles in the
 texture address, filter and combiner pipelines and almost never in the
@@ -987,17 +998,19 @@ Colour copy read only when the      Colour macros 17.5 mW; copy B read     11.5 
 stage selects its operand, and a    duty 0.316, writes 0.668 on both                   registered table of 32 bits that follows the
 copy written only when a later      copies                                             stage words, as ``written_before`` does
 stage reads the word from it
-Texel banks read only for lanes     Texel banks 22.4 mW; reads 0.761       5.5 mW      The tag compare reaches the bank-enable flops
-that complete, in stages that use   against 0.559 used                                 as it reaches ``lk_done``, one AND more; a
+Texel banks read only for lanes     Texel banks 22.4 mW; reads 0.761       5.7 mW      The tag compare reaches the bank-enable flops
+that complete, in stages that use   against 0.554 used                                 as it reaches ``lk_done``, one AND more; a
 their texel                                                                            16-bit table of the stage words
 Clock gates on the reorder buffer   Flops 51.6 mW, leaf buffers 15.4 mW;   8.8 mW      Gate enables are timed to the gate's clock,
 entries, the fill engine's buffers  the three groups 8.9 mW and mclk                   about 0.4 ns earlier than the flops'; the
 and the ``mclk`` FIFO entries       leaves 2.0 mW                                      enable multiplexers of about 2,000 flops go
 ==================================  =====================================  ==========  ============================================
 
-Together they predict 25.8 mW, or 122.6 mW on A. No change moves a clock pin
-to another depth, because a gated unit of the tree replaces an ungated one
-with the same number of stages, so hold at the fast corner keeps its margin.
+Together they predict 26.0 mW, or 122.4 mW on A. No change moves a ``clk``
+pin to another depth, because a gated unit of the designed tree replaces an
+ungated one with the same number of stages, so hold at the fast corner keeps
+its margin. The ``mclk`` tree is the tree builder's, so its new gates are
+judged by the clock check and sign-off's hold on the built layout.
 The clock tree's delay cells (0.9 mW) and the repair buffers (about 11 mW) are
 left as they are: the first is small, and the second falls with the activity
 of the nets they drive.

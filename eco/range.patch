@@ -42,7 +42,7 @@
  );
  
      // Stage word and descriptor fields
-@@ -268,7 +271,8 @@
+@@ -301,7 +304,8 @@
          .frac_u     (frac_u[0]),
          .frac_v     (frac_v[0]),
          .tap_bank   (tap_bank[0]),
@@ -52,7 +52,7 @@
      );
  
      texture_address u_address_l1 (
-@@ -297,7 +301,8 @@
+@@ -330,7 +334,8 @@
          .frac_u     (frac_u[1]),
          .frac_v     (frac_v[1]),
          .tap_bank   (tap_bank[1]),
