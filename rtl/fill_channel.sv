@@ -64,7 +64,7 @@ module fill_channel (
         .read_gray      (read_gray),
         .ack_toggle     (ack_toggle),
         .write_gray     (write_gray),
-        .fifo_words     (fifo_words),
+        .words          (fifo_words),
         .fill_req_valid (fill_req_valid),
         .fill_req_ready (fill_req_ready),
         .fill_req_addr  (fill_req_addr),

@@ -13,7 +13,7 @@ module fill_channel_mclk (
     input  [3:0]            read_gray,
     output                  ack_toggle,
     output logic [3:0]      write_gray,
-    output [8*65-1:0]       fifo_words,
+    output logic [7:0][64:0] words,
 
     // Memory controller
     output logic            fill_req_valid,
@@ -95,9 +95,6 @@ module fill_channel_mclk (
     logic             port_valid;
     logic [63:0]      port_data;
     logic             port_last;
-    /* verilator lint_off MULTIDRIVEN */
-    logic [7:0][64:0] words;
-    /* verilator lint_on MULTIDRIVEN */
 
     always_comb begin
         for (int i = 0; i < 4; i++) begin
@@ -146,8 +143,6 @@ module fill_channel_mclk (
         always_ff @(posedge entry_clk) begin
             words[i] <= {port_last, port_data};
         end
-
-        assign fifo_words[i*65 +: 65] = words[i];
     end
 
 endmodule
