@@ -10,8 +10,19 @@ show with a failing case (O for ordinary operation, E for limits and errors, B
 for budgets). A second reading of the plan added five cases (R), each of which
 was taken through the design as built. F marks a fault of the plan that the
 layout found later. The designed ``clk`` tree of section 10.3 was read in the
-same way before its first whole build, with its cases worked on trial
-databases of it (C). The fixes are part of the sloe-pxp specification.
+same way before its first whole build, with its cases worked on trial databases
+of it (C). The power changes of section 15 were read in the same way before
+their first build, against the requirements and that section, with a replay
+after a fill, a stall on the output link, a configuration write in mid-traffic,
+each reset alone, scan shift and the B stepping's two changes worked through
+the changed RTL (P). No case showed a fault of function. A simulation of the
+release 1.1 RTL and the changed RTL side by side under the testbench, in 29
+runs of both steppings, found no difference at any output on any clock edge and
+none in about 14,000 colour reads and 380,000 bank reads of the lanes that an
+issue uses; it is not kept in the repository. The P rows list the weaknesses
+that the reading found, and the first build of the changes (run 026) turned one
+of them into a fault of the ``mclk`` tree (P5). The fixes are part of the
+sloe-pxp specification.
 
 The following table gives each finding with its failing case, its severity,
 the fix or the reason for none, and the testbench run, flow check or protocol
@@ -279,3 +290,62 @@ model that covers it.
        2.27 ns and leaves about 0.2 ns of the limit.
      - Specification, section 10.3, against the tree stage's latest sink at
        2.292 ns
+   * - P1
+     - The ``core_reset`` and ``range`` runs read no colour copy, so a colour
+       read in the first cycles after ``rst_n`` with the new copy tables is
+       not reached by a test.
+     - Minor
+     - None in the design. The tables are cleared by ``core_rst_n`` to the
+       values that all-zero stage words give, and follow the stage words one
+       cycle after reset. The testbench is locked, so the case stands as a
+       weakness in the README.
+     - Not covered by a run
+   * - P2
+     - No check looks at the colour copies' reads directly, as the texel
+       banks' F0 assertion does. A mutant that drops ``SEL_D`` from the X read
+       decision was caught by only 2 of the 12 runs (``wrap`` and ``random``
+       at seed 2), and sign-off's draw leaves the mutant that stuck bit 0 of
+       ``sel_c`` in the Y decision as a survivor: it adds copy-B reads whose
+       data no operand takes, which no output can show.
+     - Minor
+     - None in the design. Listed in the README.
+     - ``mutants`` (bars met, survivor 3 named)
+   * - P3
+     - Sections 3.2, 4.2, 9.3 and 15.2 still described release 1.1's texel
+       reads, colour writes and gated groups.
+     - Minor
+     - The sections describe the changed enables and the three new gated
+       groups.
+     - Specification
+   * - P4
+     - ``eco/range.patch`` applied to the changed ``texture_unit.sv`` at an
+       offset of 33 lines.
+     - Minor
+     - The patch is written again from the changed files with the same
+       content.
+     - ``make rtl-b`` applies both patches without offsets
+   * - P5
+     - The ``mclk`` FIFO's new gates sit in the tree builder's ``mclk`` tree,
+       where the argument that a gated unit keeps a sink's depth does not
+       hold. Run 026 showed it: no buffer below the 60 gate copies, fanout 16
+       and 32 against 8, 552 ps of slew at the FIFO's clock pins and 0.357 ns
+       of ``mclk`` spread against 0.35 ns.
+     - Serious
+     - Open: the ``mclk`` gates are to get leaves beside them as the designed
+       ``clk`` tree has. Listed in ``signoff/pending``.
+     - ``runs/026-power-trial.rst``
+   * - P6
+     - The range ECO finds the ``STATUS`` write decode by the structure of the
+       ``LINK_ERROR`` clear in A's netlist, which is synthesized again.
+     - Minor
+     - None needed. On run 026's netlist the ECO found the decode and cluster
+       ``spare_02_06`` 38.2 um from it, with 11 spare cells, and the
+       rounding ECO one.
+     - B's ECOs on run 026's database
+   * - P7
+     - Each of the 16 flag gates of the reorder buffer covers two flops, so
+       its saving is doubtful.
+     - Minor
+     - Kept. In run 026 the 16 gates take 0.036 mW, open in 2 % of the
+       cycles, and stop 32 flops that cost about 0.16 mW on a free clock.
+     - Power breakdown of run 026

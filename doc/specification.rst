@@ -1014,3 +1014,26 @@ judged by the clock check and sign-off's hold on the built layout.
 The clock tree's delay cells (0.9 mW) and the repair buffers (about 11 mW) are
 left as they are: the first is small, and the second falls with the activity
 of the nets they drive.
+
+15.4 Results
+------------
+
+The following table gives sign-off's power of the first build of the changes
+(run 026) against release 1.1, on the routed database before the repair
+rounds and after one round.
+
+===========================  ============  ============  ============
+Figure                       Run 024       026, routed   026, round 1
+===========================  ============  ============  ============
+``power_mw``                 148.4         119.5         122.5
+SRAM macros                  46.1          28.9
+Flip-flops, spares included  51.6          42.9
+``clk`` tree                 28.8          30.8
+``mclk`` tree                2.8           1.2
+===========================  ============  ============  ============
+
+The ``clk`` tree row holds its buffers, delay cells and clock gates. The
+repair round added 3.0 mW of delay cells ahead of early ``clk`` leaves. The
+``mclk`` tree lacks leaf buffers below the FIFO's gates, which breaks the
+clock fanout, slew and spread limits, so run 026 is not signed off and the
+fix is still open.

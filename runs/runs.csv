@@ -25,3 +25,5 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 022-designed-tree,4_cts,0.067,0.0,,,,,trials of the designed clk tree on run 021's placement; clock stage reads clk at 2.008 to 2.292 ns on a global route with 10 delay cells
 023-release,6_final,0.310,0.0,0.022,0,0,1639138,clean clone of 963a66d updated to f1bc85b before the repair rounds; designed clk tree; two rounds delay 315 early leaves; clk 1.770 to 2.050 ns and 0.279 ns; SIGNOFF PASS for A; B's drc and both release runs not finished when recorded; finished later on the kept build: SIGNOFF PASS with --release on A and B
 024-release,6_final,0.310,0.0,0.022,0,0,1639138,clean clone of 0425e42; every database equal to run 023's; signoff: PASS 9 of 9 steps in 4 h 10 min; SIGNOFF PASS for A and B; --release SIGNOFF PASS on A and B
+025-power-breakdown,6_final,0.310,0.0,0.022,0,0,1639138,no build; run 024's sign-off outputs of A and B broken down by class and unit and macro access; 148.4 mW: flops 51.6; macros 46.1; clk tree buffers 25.9
+026-power-trial,6_final,-2.855,-635.1,-0.109,0,0,1636719,development build of ba51e16 with the power changes; one repair round; power 119.5 mW before it and 122.5 after; setup and hold misses from the mclk FIFO flops named after their port (fixed in d60a155); mclk gates drive 16 flops with 552 ps of slew and 0.357 ns of spread (open)

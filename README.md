@@ -47,7 +47,7 @@ had the stock tree, which missed the clock limits.
 | Pins | every interface on the south edge in the written order | 393 of 393 in order | unchanged |
 | Routing, DRC and LVS | no DRC, the kit's decks with the density rules, no waiver | `routing`, `antenna`, `drc` 3 of 3, `lvs` 11 of 11 | `routing`, `antenna`, `drc` 3 of 3, `lvs` 11 of 11 |
 | Static IR drop | within 3 % per rail | VDD 0.137 %, VSS 0.209 % | `ir` 2 of 2 |
-| Power | | 148.4 mW, workload at the typical corner, 31.6 mW of it in the clock (run 021: 201.5 and 83.9 mW) | `power` 4 of 4 |
+| Power | 133 mW or less on the workload, typical corner (`[[goal]]` on `power_mw`, release 1.2) | release 1.1: **148.4 mW**, 31.6 mW of it in the clock (run 021: 201.5 and 83.9 mW); the power changes built in run 026: 122.5 mW, not signed off | release 1.1: **148.5 mW** |
 | Spare cells | at least 3 % of cell area, 150 um from every core point | 3.37 %, 126.3 um for every type | 12 of them used |
 | Scan | full scan, clock gating, 8 chains | 8 chains of 11,734 flops, each flushed in the routed netlist | each flushed in B's routed netlist |
 | Gate level | bench on both netlists, no unknown control output after reset | `gatesim` 24 of 24; four-state reset bench passes, SRAM ports idle in core reset | 24 of 24; reset bench passes |
@@ -60,6 +60,24 @@ Figures in bold miss their target.
 
 ## Status
 
+Release 1.2 is in progress and not signed off. It recovers power at the
+workload (specification, section 15): colour copies read and written only
+where a later stage uses the word, texel banks read only for lanes that
+complete in stages that use their texel, and clock gates on the reorder
+buffer, the fill engine's buffers and the `mclk` FIFO. `runs/025-power-breakdown.rst`
+breaks release 1.1's 148.4 mW down (`make power`). The first build of the
+changes (run 026, a development build of ba51e16 with one repair round) gives
+122.5 mW against the goal of 133 mW, but fails sign-off in two ways. The
+`mclk` FIFO's flops were named after their output port, so the constraints'
+exceptions and the crossing rule matched nothing and the FIFO's reads missed
+setup by 2.855 ns; that is fixed in d60a155 and not yet built. And the tree
+builder put no leaf buffer below the FIFO's gates, which breaks the clock
+fanout (16 against 8), slew (552 ps against 150) and `mclk` spread (0.357 ns
+against 0.35) limits; that is open and stands in `signoff/pending`. The clean
+`make signoff`, both release runs and the tag of release 1.2 are still to come.
+
+Release 1.1, below, stays the signed-off release.
+
 Release 1.1 is signed off on both steppings: run 024 gives SIGNOFF PASS for
 `sloe_pxp` and `sloe_pxp_b` in both modes at every corner, with `--release`
 on each, every project check passes (the clock tree included), the
@@ -71,7 +89,14 @@ drive strength, with 325 delay cells ahead of early leaves (run 021:
 delayed the early leaves on sign-off's extraction (specification, section
 10.3, and `runs/023-release.rst`).
 
-Two weaknesses are known and open. `rtl` leaves 43 of A's 37,990 compare
+Release 1.2's changes add three weaknesses. Sign-off's mutant 3 (bit 0 of
+`sel_c` stuck at 0 in the copy-B read decision) survives, because it only adds
+copy-B reads whose data no operand takes, which no output can show. No
+testbench run reads a colour copy in the first cycles after a core reset, so
+the new copy tables there rest on reasoning alone. And no check compares the
+colour copies' reads with their latest writes directly (design review P1, P2).
+
+Two weaknesses of release 1.1 are known and open. `rtl` leaves 43 of A's 37,990 compare
 points (45 of B's 38,003) to 20,000 random cycles, not to a proof. And B's
 `rtl` wants most of an hour with little else running: a B sign-off beside a
 10-thread flow and another sign-off failed it after an hour on its first read
@@ -112,8 +137,9 @@ Other targets:
 | `make flow-synth` ... `make flow-final` | One implementation stage each, restarting from the stage whose inputs changed |
 | `make gate-scan`, `make gate-reset`, `make gate-cases` | Scan flush through every chain and the four-state reset bench on a database's netlist (`GATE_DB`, and `GATE_STEPPING=b` for B) |
 | `make flow-fill` | Density fill of the streamed layout (`flow/metal_fill.py`, with the KLayout Python module of `PYTHON_EXE`) |
-| `make signoff` | Every stage to GDS on 10 threads, the repair rounds on the routed database (`make flow-eco`) and the density fill; then `scripts/signoff.sh`: A's sign-off run, layout checks, gate-level benches and hand-off views beside B's metal ECOs on A's last round, and, once B's layout is written, B's sign-off, gate-level benches, base-layer XOR and views. Every step runs and the target fails if any failed; where every failure is an item of `signoff/pending` (sign-off's SIGNOFF OPEN, a project check's OPEN line) it ends with `signoff: OPEN` |
+| `make signoff` | Every stage to GDS on 10 threads, the repair rounds on the routed database (`make flow-eco`) and the density fill; then `scripts/signoff.sh`: A's sign-off run, layout checks, gate-level benches and hand-off views beside B's metal ECOs on A's last round, and, once B's layout is written, B's sign-off, gate-level benches, base-layer XOR and views, and the power breakdown of each sign-off. Every step runs and the target fails if any failed; where every failure is an item of `signoff/pending` (sign-off's SIGNOFF OPEN, a project check's OPEN line) it ends with `signoff: OPEN` |
 | `make handoff` | The hand-off views of `FLOW_VARIANT`'s routed results in `build/handoff/FLOW_VARIANT/`, each read back by its consumer and each read-back check shown to fail on its bad input (11 min for run 016, sloe-pxp integration notes, section 6) |
+| `make power`, `make power-cases` | Power of a sign-off output (`POWER_SIGNOFF`) by class of cell, unit, macro access and clock gate (`scripts/power_breakdown.py`), and the same on two bad copies, which must fail |
 | `make xor-base`, `make xor-cases` | Every base layer of `XOR_B` against `XOR_A`, and the same XOR on a layout against itself and two bad copies of it |
 | `make flow-b`, `make check-b`, `make signoff-b` | The B stepping from A's routed database: patched RTL and its synthesis, the metal ECOs, GDS and fill, the XOR of the base layers against A, and B's sign-off (specification, section 13) |
 
