@@ -60,7 +60,9 @@ With its entries behind gates, the FIFO became a packed array that the
 module's output only aliased, and synthesis named the flops after the port.
 The FIFO's read paths were then timed as plain crossings. Commit d60a155
 makes the output the register itself, and synthesis names the flops
-``u_mclk_half.words[N]`` again (checked on its netlist, not on a layout).
+``u_mclk_half.words[N]`` again. On that commit sign-off's ``--early`` run of
+CI reads both SDC files with no unmatched object (``sdc`` 21 of 21, against 19
+of 21 in this run); no layout of it is routed yet.
 The hold misses (-0.109 ns at the fast corner, 114 endpoints) are the same
 paths.
 
