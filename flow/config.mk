@@ -112,21 +112,15 @@ export POST_DETAIL_PLACE_TCL  = $(SLOE_ROOT)/flow/place_repair.tcl
 # Clock tree
 # ==============================================================================
 
-# clk gets a tree of equal stages built in the hook before the stock step
-# (flow/cts_tree.tcl), and the stock tree builder builds mclk alone. A unit
-# is a clock gate, or a matching buffer, over the registers within 250 um of
-# one band between macro rows, and its leaves split them eight to a buffer.
+# clk and mclk each get a tree of equal stages built in the hook before the
+# stock step (flow/cts_tree.tcl), so the stock tree builder is not run. A
+# unit is a clock gate, or a matching buffer, over the registers within
+# 250 um of one band between macro rows, and its leaves split them eight to a
+# buffer.
 export SLOE_UNIT_SPAN         = 250
 export SLOE_LEAF_SPAN         = 0
-export CTS_CLUSTER_SIZE       = 8
-export CTS_BUF_DISTANCE       = 350
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(SLOE_ROOT)/flow/cts_prepare.tcl
-
-# The stock script takes CTS_ARGS in place of its own list.
-export CTS_ARGS               = -clk_nets mclk -sink_clustering_enable -repair_clock_nets \
-                                -sink_clustering_size $(CTS_CLUSTER_SIZE) \
-                                -distance_between_buffers $(CTS_BUF_DISTANCE)
 export POST_CTS_TCL           = $(SLOE_ROOT)/flow/cts.tcl
 export HOLD_SLACK_MARGIN      = 0.05
 

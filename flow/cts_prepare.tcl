@@ -155,3 +155,10 @@ foreach gate [$block getInsts] {
 puts "cts_prepare: $split clock gates copied into $copies more"
 
 source $::env(SLOE_ROOT)/flow/cts_tree.tcl
+
+# Both trees are built now. The stock step's tree builder, which rebuilds
+# every net below a buffer of a tree it is given, has nothing left to build
+# and is not run.
+proc ::clock_tree_synthesis {args} {
+    puts "cts_prepare: clk and mclk trees built by flow/cts_tree.tcl, stock tree builder not run"
+}

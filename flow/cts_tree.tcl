@@ -1,12 +1,14 @@
 # ==============================================================================
-# cts_tree.tcl                          Designed clk tree of equal stages
+# cts_tree.tcl                          Designed clock trees of equal stages
 # ==============================================================================
 
 # Every clk sink sits seven cells below the port: the port buffer, the root,
 # the quadrant and region taps, the local tap, a unit driver and a leaf. A
 # unit driver is a clock gate, or on the ungated side a matching buffer with
 # the same load, so no branch is padded. Each driver stands amid its loads.
-# The derivation is in the clocking section of the specification.
+# mclk is built from the same units, with as many levels of taps above them
+# as its count of units needs (the last section). The derivation is in the
+# clocking section of the specification.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -25,11 +27,13 @@ set tree_cells [dict create \
     leaf   sg13g2_buf_4  \
     sram   sg13g2_buf_8]
 set ::tree_cells $tree_cells
-set leaf_limit 8
-set unit_limit 16
-set local_limit 8
-set leaf_span [expr {$::env(SLOE_LEAF_SPAN) * $dbu}]
-set unit_span [expr {$::env(SLOE_UNIT_SPAN) * $dbu}]
+# The procedures below read these as globals.
+set ::leaf_limit 8
+set ::unit_limit 16
+set ::local_limit 8
+set ::leaf_span [expr {$::env(SLOE_LEAF_SPAN) * $dbu}]
+set ::unit_span [expr {$::env(SLOE_UNIT_SPAN) * $dbu}]
+set local_limit $::local_limit
 
 # ==============================================================================
 # Placement helpers
@@ -151,80 +155,108 @@ proc sloe_pin_item {iterm} {
 }
 
 # ==============================================================================
-# Sinks
-# ==============================================================================
-
-set clock_net [[$block findBTerm clk] getNet]
-set gates {}
-set ungated {}
-foreach iterm [$clock_net getITerms] {
-    if {![$iterm isInputSignal]} {
-        continue
-    }
-    if {[string match sg13g2_*lgcp* [[[$iterm getInst] getMaster] getName]]} {
-        lappend gates [$iterm getInst]
-    } else {
-        lappend ungated [sloe_pin_item $iterm]
-    }
-}
-puts "cts_tree: [llength $ungated] ungated sinks, [llength $gates] clock gates, [llength $::sram_clock_pins] SRAM clock pins"
-
-# ==============================================================================
 # Units and leaves
 # ==============================================================================
 
 # A unit is one driver and the leaves below it. Its input pin, with the
-# position of its driver, is an item for the taps above.
-set units {}
-set leaf_index 0
+# position of its driver, is an item for the taps above. The leaves and
+# ungated units of each clock are numbered in the order they are built, so
+# the clk tree keeps the names that the balance, the trim and the repair
+# rounds look for, and the mclk tree's cells carry the clock's name.
+set ::leaf_index [dict create]
+set ::unit_index [dict create]
+
+proc sloe_next {counter prefix} {
+    upvar #0 $counter counts
+    set index [expr {[dict exists $counts $prefix] ? [dict get $counts $prefix] : 0}]
+    dict set counts $prefix [expr {$index + 1}]
+    return $index
+}
+
+# Gated and ungated sinks of a clock net
+proc sloe_clock_sinks {clock_net} {
+    set gates {}
+    set ungated {}
+    foreach iterm [$clock_net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        if {[string match sg13g2_*lgcp* [[[$iterm getInst] getMaster] getName]]} {
+            lappend gates [$iterm getInst]
+        } else {
+            lappend ungated [sloe_pin_item $iterm]
+        }
+    }
+    return [list $gates $ungated]
+}
 
 # Gated units
 # The gate is weak, so its leaves stand beside it and the wires to the
 # registers hang on the leaves.
-foreach gate $gates {
-    set output [[$gate findITerm GCLK] getNet]
-    set loads {}
-    foreach iterm [$output getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend loads [sloe_pin_item $iterm]
+proc sloe_gated_units {gates prefix} {
+    global leaf_limit leaf_span
+    set units {}
+    foreach gate $gates {
+        set output [[$gate findITerm GCLK] getNet]
+        set loads {}
+        foreach iterm [$output getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads [sloe_pin_item $iterm]
+            }
         }
+        lassign [sloe_free_point {*}[sloe_centre $loads]] x y
+        foreach group [sloe_split_groups $loads $leaf_limit $leaf_span] {
+            set net [sloe_driver leaf clkbuf_${prefix}leaf_[sloe_next ::leaf_index $prefix] $output $x $y]
+            sloe_reconnect $group $net
+        }
+        $gate setLocation [expr {$x - [[$gate getMaster] getWidth]}] $y
+        lappend units [list [$gate findITerm CLK] $x $y]
     }
-    lassign [sloe_free_point {*}[sloe_centre $loads]] x y
-    foreach group [sloe_split_groups $loads $leaf_limit $leaf_span] {
-        set net [sloe_driver leaf clkbuf_leaf_$leaf_index $output $x $y]
-        sloe_reconnect $group $net
-        incr leaf_index
-    }
-    $gate setLocation [expr {$x - [[$gate getMaster] getWidth]}] $y
-    lappend units [list [$gate findITerm CLK] $x $y]
+    return $units
 }
 
 # Ungated units: a matching buffer and its leaves, within one slab
-set slabs [dict create]
-foreach item $ungated {
-    dict lappend slabs [sloe_slab [lindex $item 2]] $item
-}
-set unit_index 0
-set spare_net [odb::dbNet_create $block clknet_unbuilt]
-dict for {slab loads} $slabs {
-    foreach group [sloe_split_groups $loads $unit_limit $unit_span] {
-        lassign [sloe_centre $group] x y
-        set unit_net [sloe_driver unit clkbuf_unit_$unit_index $spare_net $x $y]
-        set unit_inst [[$unit_net getFirstOutput] getInst]
-        foreach leaves [sloe_split_groups $group $leaf_limit $leaf_span] {
-            set net [sloe_driver leaf clkbuf_leaf_$leaf_index $unit_net $x $y]
-            sloe_reconnect $leaves $net
-            incr leaf_index
-        }
-        [$unit_inst findITerm A] disconnect
-        lassign [$unit_inst getLocation] x y
-        lappend units [list [$unit_inst findITerm A] $x $y]
-        incr unit_index
+proc sloe_ungated_units {ungated prefix} {
+    global block leaf_limit leaf_span unit_limit unit_span
+    set units {}
+    set slabs [dict create]
+    foreach item $ungated {
+        dict lappend slabs [sloe_slab [lindex $item 2]] $item
     }
+    set spare_net [odb::dbNet_create $block clknet_unbuilt]
+    dict for {slab loads} $slabs {
+        foreach group [sloe_split_groups $loads $unit_limit $unit_span] {
+            lassign [sloe_centre $group] x y
+            set unit_net [sloe_driver unit clkbuf_${prefix}unit_[sloe_next ::unit_index $prefix] $spare_net $x $y]
+            set unit_inst [[$unit_net getFirstOutput] getInst]
+            foreach leaves [sloe_split_groups $group $leaf_limit $leaf_span] {
+                set net [sloe_driver leaf clkbuf_${prefix}leaf_[sloe_next ::leaf_index $prefix] $unit_net $x $y]
+                sloe_reconnect $leaves $net
+            }
+            [$unit_inst findITerm A] disconnect
+            lassign [$unit_inst getLocation] x y
+            lappend units [list [$unit_inst findITerm A] $x $y]
+        }
+    }
+    odb::dbNet_destroy $spare_net
+    return $units
 }
+
+# ==============================================================================
+# clk units
+# ==============================================================================
+
+set clock_net [[$block findBTerm clk] getNet]
+lassign [sloe_clock_sinks $clock_net] gates ungated
+puts "cts_tree: [llength $ungated] ungated sinks, [llength $gates] clock gates, [llength $::sram_clock_pins] SRAM clock pins"
+
+set units [sloe_gated_units $gates ""]
+lappend units {*}[sloe_ungated_units $ungated ""]
+set unit_index [dict get $::unit_index ""]
 
 # SRAM units: a matching buffer and one strong leaf beside the clock pin
 set sram_index 0
+set spare_net [odb::dbNet_create $block clknet_unbuilt]
 foreach name $::sram_clock_pins {
     set pin [$block findITerm $name]
     lassign [$pin getAvgXY] found x y
@@ -240,7 +272,7 @@ foreach name $::sram_clock_pins {
     incr sram_index
 }
 odb::dbNet_destroy $spare_net
-puts "cts_tree: [llength $units] units ($unit_index ungated, $sram_index SRAM), $leaf_index leaves"
+puts "cts_tree: [llength $units] units ($unit_index ungated, $sram_index SRAM), [dict get $::leaf_index {}] leaves"
 
 # ==============================================================================
 # Taps
@@ -293,9 +325,79 @@ foreach quarter [sloe_split_count $units 4] {
     }
     incr quadrant
 }
-foreach iterm [$port_net getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "clkbuf_port_clk"} {
-        error "cts_tree: [[$iterm getInst] getName] is still on the clk port"
+
+# Every sink hangs below the port buffer
+proc sloe_port_check {port_net port_buffer} {
+    foreach iterm [$port_net getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne $port_buffer} {
+            error "cts_tree: [[$iterm getInst] getName] is still on the [$port_net getName] port"
+        }
     }
 }
+sloe_port_check $port_net clkbuf_port_clk
 puts "cts_tree: 4 quadrants, $region_index regions, $local_index local taps, $::buffer_count buffers"
+
+# ==============================================================================
+# mclk tree
+# ==============================================================================
+
+# mclk has the same units as clk: each FIFO entry gate's copies with their
+# leaves beside them, and a matching buffer with its leaves over each group
+# of ungated registers. Its units lie in a small area near the fill port, so
+# above them the taps simply take up to eight each, level by level, until one
+# root is left. Every level has a driver for every item below it, so each
+# mclk sink sees the same stages.
+set before $::buffer_count
+set mclk_net [[$block findBTerm mclk] getNet]
+lassign [sloe_clock_sinks $mclk_net] gates ungated
+set mclk_units [sloe_gated_units $gates mclk_]
+lappend mclk_units {*}[sloe_ungated_units $ungated mclk_]
+puts "cts_tree: mclk: [llength $ungated] ungated sinks, [llength $gates] clock gates,\
+    [llength $mclk_units] units, [dict get $::leaf_index mclk_] leaves"
+
+# A driver amid its items; its input item for the level above
+proc sloe_tap {role name items} {
+    global block
+    set placeholder [odb::dbNet_create $block clknet_unbuilt]
+    lassign [sloe_centre $items] x y
+    set net [sloe_driver $role $name $placeholder $x $y]
+    set inst [[$net getFirstOutput] getInst]
+    sloe_reconnect $items $net
+    set input [$inst findITerm A]
+    $input disconnect
+    odb::dbNet_destroy $placeholder
+    lassign [$inst getLocation] x y
+    return [list $input $x $y]
+}
+
+set items $mclk_units
+set level 0
+set levels {}
+while {[llength $items] > 8} {
+    set limit [expr {$level == 0 ? $local_limit : 8}]
+    set count [expr {([llength $items] + $limit - 1) / $limit}]
+    set role [expr {$level == 0 ? "local" : "tap"}]
+    set next {}
+    set index 0
+    foreach group [sloe_split_count $items $count $limit] {
+        if {[llength $group] > $limit} {
+            error "cts_tree: [llength $group] items on mclk $role $level.$index"
+        }
+        lappend next [sloe_tap $role clkbuf_mclk_${role}_${level}_$index $group]
+        incr index
+    }
+    lappend levels $count
+    set items $next
+    incr level
+}
+set root [sloe_tap root clkbuf_mclk_root $items]
+lappend levels 1
+
+set port_net $mclk_net
+set port_box [[$block findBTerm mclk] getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set root_input [sloe_driver port clkbuf_port_mclk $port_net $port_x [expr {[$core yMin] + 2 * $dbu}]]
+[lindex $root 0] connect $root_input
+sloe_port_check $port_net clkbuf_port_mclk
+puts "cts_tree: mclk: drivers by level [join [lreverse $levels] {, }] above the units,\
+    [expr {$::buffer_count - $before}] buffers"
