@@ -331,9 +331,12 @@ model that covers it.
        and 32 against 8, 552 ps of slew at the FIFO's clock pins and 0.357 ns
        of ``mclk`` spread against 0.35 ns.
      - Serious
-     - Open: the ``mclk`` gates are to get leaves beside them as the designed
-       ``clk`` tree has. Listed in ``signoff/pending``.
-     - ``runs/026-power-trial.rst``
+     - The ``mclk`` tree is built from the designed tree's units: two leaves
+       beside each gate copy, matching ``buf_2`` units over the ungated
+       registers, and taps of at most eight up to one root (specification,
+       section 10.3). The stock tree builder is no longer run.
+     - Run 027: largest ``mclk`` fanout 8, worst ``mclk`` clock-pin slew
+       94.9 ps on the routed layout, spread 0.178 ns at the tree stage
    * - P6
      - The range ECO finds the ``STATUS`` write decode by the structure of the
        ``LINK_ERROR`` clear in A's netlist, which is synthesized again.

@@ -574,8 +574,15 @@ After the tree is built, each pass of the balance times the sinks on a global
 route and steps the drivers of one level (region, local, unit, then the
 ungated leaves) one size up or down towards the median arrival. A last trim
 puts a delay cell ahead of a leaf only where it still arrives more than
-0.28 ns before the latest one. The ``mclk`` tree is a small one built by the
-tree builder in the south-east corner.
+0.28 ns before the latest one.
+
+The ``mclk`` tree is built from the same units and leaves. Each copy of a
+FIFO entry gate drives two leaves beside it, and the ungated ``mclk``
+registers of each band hang on matching ``buf_2`` units. Above the units,
+local taps (``buf_8``) and then taps (``buf_16``) take up to eight items
+each, level by level, until one root is left, and the port buffer drives the
+root. Every ``mclk`` sink therefore has the same number of stages. The
+units lie near the fill port, so the tree needs no balance or trim.
 
 10.4 Spare cells
 ----------------
@@ -1009,8 +1016,8 @@ and the ``mclk`` FIFO entries       leaves 2.0 mW                               
 Together they predict 26.0 mW, or 122.4 mW on A. No change moves a ``clk``
 pin to another depth, because a gated unit of the designed tree replaces an
 ungated one with the same number of stages, so hold at the fast corner keeps
-its margin. The ``mclk`` tree is the tree builder's, so its new gates are
-judged by the clock check and sign-off's hold on the built layout.
+its margin. The ``mclk`` tree is built from the same units (section 10.3),
+so its gated and ungated registers also have the same number of stages.
 The clock tree's delay cells (0.9 mW) and the repair buffers (about 11 mW) are
 left as they are: the first is small, and the second falls with the activity
 of the nets they drive.
