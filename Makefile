@@ -15,6 +15,7 @@ all: flow-final
 help:
 	@echo "make ci              the landing checks (README test command)"
 	@echo "make bench | runs    testbench build and runs, outside sign-off"
+	@echo "make extra-runs      colour copy testbench runs; extra-cases its bad RTL"
 	@echo "make model           protocol models (rumur)"
 	@echo "make flow-synth ... flow-final   implementation stages"
 	@echo "make flow-eco        repair rounds on the routed design"
@@ -31,6 +32,7 @@ include flow/flow.mk
 include flow/handoff.mk
 include tb/bench.mk
 include tb/gate.mk
+include tests/extra/extra.mk
 include eco/eco.mk
 
 model:

@@ -66,6 +66,19 @@ model = ["tb/sram_check.sv", "tb/sram_2p_model.sv",
          "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
 
 # ----------------------------------------------------------------------------
+# Benches
+# ----------------------------------------------------------------------------
+
+# Colour copy reads through reconfiguration and core resets, beside the
+# testbench of the design description (sloe-pxp design review, P1 and P2)
+[[extra_bench]]
+top       = "colour_reset_tb"
+files     = ["tb/sloe_pxp_ref.sv", "tb/sloe_pxp_stimulus.sv", "tb/fill_memory.sv",
+             "tests/extra/colour_programs.sv", "tests/extra/colour_reset_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=copies +seed=1 +stepping=b", "+test=reset +seed=1 +stepping=b", "+test=reset +seed=2 +stepping=b"]
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 
