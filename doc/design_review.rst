@@ -297,9 +297,12 @@ model that covers it.
      - Minor
      - None in the design. The tables are cleared by ``core_rst_n`` to the
        values that all-zero stage words give, and follow the stage words one
-       cycle after reset. The testbench is locked, so the case stands as a
-       weakness in the README.
-     - Not covered by a run
+       cycle after reset. The locked testbench stays as it is, and a second
+       testbench of the same top covers the case.
+     - ``reset`` runs of the colour copy testbench, which also fail with
+       tables three cycles late (``tests/cases/colour_tables_late.patch``).
+       The first colour read after a reset waits for the fill of the first
+       line
    * - P2
      - No check looks at the colour copies' reads directly, as the texel
        banks' F0 assertion does. A mutant that drops ``SEL_D`` from the X read
@@ -308,8 +311,12 @@ model that covers it.
        ``sel_c`` in the Y decision as a survivor: it adds copy-B reads whose
        data no operand takes, which no output can show.
      - Minor
-     - None in the design. Listed in the README.
-     - ``mutants`` (bars met, survivor 3 named)
+     - None in the design. The colour copy testbench passes each colour
+       operand straight to the result, so that a read left out shows at the
+       output. Survivor 3 stays, listed in the README.
+     - ``mutants`` (bars met, survivor 3 named); the three runs of the colour
+       copy testbench, which all fail with ``SEL_D`` left out
+       (``tests/cases/colour_x_read_without_sel_d.patch``)
    * - P3
      - Sections 3.2, 4.2, 9.3 and 15.2 still described release 1.1's texel
        reads, colour writes and gated groups.

@@ -38,9 +38,9 @@ package colour_programs;
             endcase
         endfunction
 
-        // Operand positions a, b, c, d (bits 0 to 3) that take a colour. Most
-        // stages take it in d alone, where a read decision that leaves out
-        // SEL_D shows at once.
+        // Operand positions a, b, c, d (bits 0 to 3) that take a colour. A
+        // third of the stages take it in d alone, where a read decision that
+        // leaves out SEL_D shows at once.
         static function bit [3:0] colour_positions();
             int pick;
             pick = $urandom_range(19, 0);

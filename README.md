@@ -91,10 +91,20 @@ delayed the early leaves on sign-off's extraction (specification, section
 
 Release 1.2's changes add three weaknesses. Sign-off's mutant 3 (bit 0 of
 `sel_c` stuck at 0 in the copy-B read decision) survives, because it only adds
-copy-B reads whose data no operand takes, which no output can show. No
-testbench run reads a colour copy in the first cycles after a core reset, so
-the new copy tables there rest on reasoning alone. And no check compares the
-colour copies' reads with their latest writes directly (design review P1, P2).
+copy-B reads whose data no operand takes, which no output can show. The other
+two, colour copy reads after a core reset and reads that are left out (design
+review P1, P2), are narrowed by a second testbench of the same top
+(`tests/extra/`, sign-off's extra bench on both steppings). Its stages pass a
+colour from copy A, copy B or both straight to the result, its programs move
+between the copies by stage-word writes in mid-traffic, and it resets the core
+in mid-traffic with the next program waiting at the link. With `SEL_D` left out
+of the X read decision all three of its runs fail, against 2 of the locked
+testbench's 12, and with copy tables that follow the stage words three cycles
+late all three fail, against none (`make extra-cases`). It still judges the
+outputs only. The register 4 writes of the first quads after a reset come
+within a few cycles of the release, but their colour reads wait for the fill
+of the first line, because the reset clears the tags, and the first pair
+leaves 98 cycles after the release at the earliest.
 
 Two weaknesses of release 1.1 are known and open. `rtl` leaves 43 of A's 37,990 compare
 points (45 of B's 38,003) to 20,000 random cycles, not to a proof. And B's
@@ -133,6 +143,7 @@ Other targets:
 | `make bench`, `make runs` | Builds and runs the testbench with Verilator, outside sign-off |
 | `make runs-directed`, `make bench-cases` | The B stepping's directed runs in A mode on the A RTL, and the same runs in B mode, which must fail there |
 | `make bench-b`, `make runs-b` | The testbench on the B RTL with the runs of `design_b.json`, after `make rtl-b` |
+| `make extra-runs`, `make extra-cases` | The colour copy testbench's runs outside sign-off, and the same runs on two bad copies of the RTL, which must fail (`make extra-runs-b` for B, after `make rtl-b`) |
 | `make model` | Runs the two Murphi protocol models (needs the apt package `rumur`) |
 | `make flow-synth` ... `make flow-final` | One implementation stage each, restarting from the stage whose inputs changed |
 | `make gate-scan`, `make gate-reset`, `make gate-cases` | Scan flush through every chain and the four-state reset bench on a database's netlist (`GATE_DB`, and `GATE_STEPPING=b` for B) |
@@ -168,4 +179,5 @@ Verilog, KLayout and a Python with its module (`PYTHON_EXE`), the IHP SG13G2 kit
 | `doc/` | Specification, interface, integration notes, protocol models, design review |
 | `runs/` | Run table, run records, sign-off figures and the layout picture |
 | `eco/` | B-stepping RTL patches and metal ECO scripts |
+| `tests/extra/` | Colour copy testbench, sign-off's extra bench |
 | `tests/cases/` | Bad inputs on which each project check is seen to fail |
