@@ -34,6 +34,9 @@ function_job=$!
 # B-stepping runs of the testbench, in A mode and as bad inputs
 check bench_b make runs-directed bench-cases
 
+# Colour copy testbench on its two bad copies of the RTL
+check colour_cases make extra-cases
+
 # Flow through global placement, then its checks
 check flow bash scripts/ci_flow.sh
 
