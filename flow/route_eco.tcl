@@ -303,23 +303,32 @@ eco_figures "setup"
 # Hold
 # ==============================================================================
 
-repair_timing -hold -hold_margin $::env(SLOE_ECO_HOLD_MARGIN) -verbose
-
-# The repair can stop short of a few endpoints (RSZ-0064). Each of those gets
-# a delay cell at its own pin, when its setup slack can take it.
-set delay_cell [lindex [get_lib_cells */sg13g2_dlygate4sd1_1] 0]
-set delay_cells 0
-foreach path_end [find_timing_paths -path_delay min -group_path_count 100 \
-                      -endpoint_path_count 1 -slack_max 0] {
-    set pin [get_property $path_end endpoint]
-    if {[get_property $pin is_port] || [get_property $pin slack_max] < 1.5} {
-        puts "route_eco: hold endpoint [get_full_name $pin] left, setup slack too small"
-        continue
+# A delay cell at the pin of each endpoint that misses hold, when its setup
+# slack can take it. The resizer reads its own estimates once it has changed
+# a net, so it can call an endpoint met that sign-off's extraction fails: in
+# run 027 it left an SRAM data pin at -0.004 ns in two rounds while it
+# reported every endpoint above its margin. The cells therefore go in first,
+# on sign-off's extraction, and again for whatever the resizer leaves.
+proc hold_delay_cells {} {
+    set delay_cell [lindex [get_lib_cells */sg13g2_dlygate4sd1_1] 0]
+    set count 0
+    foreach path_end [find_timing_paths -path_delay min -group_path_count 100 \
+                          -endpoint_path_count 1 -slack_max 0] {
+        set pin [get_property $path_end endpoint]
+        if {[get_property $pin is_port] || [get_property $pin slack_max] < 1.5} {
+            puts "route_eco: hold endpoint [get_full_name $pin] left, setup slack too small"
+            continue
+        }
+        insert_buffer -load_pins $pin -buffer_cell $delay_cell \
+            -buffer_name eco_hold_delay -net_name eco_hold_net
+        incr count
     }
-    insert_buffer -load_pins $pin -buffer_cell $delay_cell \
-        -buffer_name eco_hold_delay -net_name eco_hold_net
-    incr delay_cells
+    return $count
 }
+
+set delay_cells [hold_delay_cells]
+repair_timing -hold -hold_margin $::env(SLOE_ECO_HOLD_MARGIN) -verbose
+incr delay_cells [hold_delay_cells]
 eco_figures "hold"
 
 # ==============================================================================
