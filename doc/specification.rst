@@ -1025,22 +1025,22 @@ of the nets they drive.
 15.4 Results
 ------------
 
-The following table gives sign-off's power of the first build of the changes
-(run 026) against release 1.1, on the routed database before the repair
-rounds and after one round.
+The following table gives sign-off's power of the changes against release
+1.1: the first build (run 026) on its routed database and after one repair
+round, and the build with the ``mclk`` tree of section 10.3 (run 027) after
+one round.
 
-===========================  ============  ============  ============
-Figure                       Run 024       026, routed   026, round 1
-===========================  ============  ============  ============
-``power_mw``                 148.4         119.5         122.5
-SRAM macros                  46.1          28.9
-Flip-flops, spares included  51.6          42.9
-``clk`` tree                 28.8          30.8
-``mclk`` tree                2.8           1.2
-===========================  ============  ============  ============
+===========================  ============  ============  ============  ============
+Figure, mW                   Run 024       026, routed   026, round 1  027, round 1
+===========================  ============  ============  ============  ============
+``power_mw``                 148.4         119.5         122.5         123.1
+SRAM macros                  46.1          28.9                        28.9
+Flip-flops, spares included  51.6          42.9                        42.8
+``clk`` tree                 28.8          30.8                        33.2
+``mclk`` tree                2.8           1.2                         0.45
+===========================  ============  ============  ============  ============
 
-The ``clk`` tree row holds its buffers, delay cells and clock gates. The
-repair round added 3.0 mW of delay cells ahead of early ``clk`` leaves. The
-``mclk`` tree lacks leaf buffers below the FIFO's gates, which breaks the
-clock fanout, slew and spread limits, so run 026 is not signed off and the
-fix is still open.
+The ``clk`` tree row holds its buffers, delay cells and clock gates. In run
+027 the tree has 2,482 delay cells ahead of early leaves (5.5 mW), against
+325 in release 1.1, because the balance left the leaves 0.46 ns apart at the
+tree stage. Neither build is signed off yet.

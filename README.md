@@ -47,7 +47,7 @@ had the stock tree, which missed the clock limits.
 | Pins | every interface on the south edge in the written order | 393 of 393 in order | unchanged |
 | Routing, DRC and LVS | no DRC, the kit's decks with the density rules, no waiver | `routing`, `antenna`, `drc` 3 of 3, `lvs` 11 of 11 | `routing`, `antenna`, `drc` 3 of 3, `lvs` 11 of 11 |
 | Static IR drop | within 3 % per rail | VDD 0.137 %, VSS 0.209 % | `ir` 2 of 2 |
-| Power | 133 mW or less on the workload, typical corner (`[[goal]]` on `power_mw`, release 1.2) | release 1.1: **148.4 mW**, 31.6 mW of it in the clock (run 021: 201.5 and 83.9 mW); the power changes built in run 026: 122.5 mW, not signed off | release 1.1: **148.5 mW** |
+| Power | 133 mW or less on the workload, typical corner (`[[goal]]` on `power_mw`, release 1.2) | release 1.1: **148.4 mW**, 31.6 mW of it in the clock (run 021: 201.5 and 83.9 mW); the power changes in run 027 after one repair round: 123.1 mW, not signed off | release 1.1: **148.5 mW** |
 | Spare cells | at least 3 % of cell area, 150 um from every core point | 3.37 %, 126.3 um for every type | 12 of them used |
 | Scan | full scan, clock gating, 8 chains | 8 chains of 11,734 flops, each flushed in the routed netlist | each flushed in B's routed netlist |
 | Gate level | bench on both netlists, no unknown control output after reset | `gatesim` 24 of 24; four-state reset bench passes, SRAM ports idle in core reset | 24 of 24; reset bench passes |
@@ -65,16 +65,21 @@ workload (specification, section 15): colour copies read and written only
 where a later stage uses the word, texel banks read only for lanes that
 complete in stages that use their texel, and clock gates on the reorder
 buffer, the fill engine's buffers and the `mclk` FIFO. `runs/025-power-breakdown.rst`
-breaks release 1.1's 148.4 mW down (`make power`). The first build of the
-changes (run 026, a development build of ba51e16 with one repair round) gives
-122.5 mW against the goal of 133 mW, but fails sign-off in two ways. The
-`mclk` FIFO's flops were named after their output port, so the constraints'
-exceptions and the crossing rule matched nothing and the FIFO's reads missed
-setup by 2.855 ns; that is fixed in d60a155 and not yet built. And the tree
-builder put no leaf buffer below the FIFO's gates, which breaks the clock
-fanout (16 against 8), slew (552 ps against 150) and `mclk` spread (0.357 ns
-against 0.35) limits; that is open and stands in `signoff/pending`. The clean
-`make signoff`, both release runs and the tag of release 1.2 are still to come.
+breaks release 1.1's 148.4 mW down (`make power`).
+
+The first build of the changes (run 026) found two faults in the `mclk`
+FIFO's gates. Both are fixed: the FIFO's flops keep their names for the
+constraints (d60a155), and the `mclk` tree is now built from the designed
+tree's units, with leaves beside each gate copy (d082f53). Run 027, a clean
+`make signoff` of d082f53, was stopped in its third repair round without a
+verdict (`runs/027-release-attempt.rst`). On its first round's database
+sign-off gives 123.1 mW against the goal of 133 mW, and passes `electrical`,
+`clocks`, `sdc`, `exceptions`, `gatesim`, `rtl`, `ir` and 14 other checks.
+Its `mclk` tree has a largest fanout of 8, 94.9 ps of clock-pin slew and
+0.178 ns of spread. Hold missed by 0.004 ns at one SRAM data pin, which the
+repair rounds left inside their margin; each round now puts a delay cell on
+every endpoint below the margin. The clean `make signoff`, both release runs
+and the tag of release 1.2 are still to come, and `signoff/pending` is empty.
 
 Release 1.1, below, stays the signed-off release.
 
@@ -106,6 +111,13 @@ within a few cycles of the release, but their colour reads wait for the fill
 of the first line, because the reset clears the tags, and the first pair
 leaves 98 cycles after the release at the earliest.
 
+Run 027 adds two more. The balance of the `clk` tree left its leaves 0.46 ns
+apart at the tree stage (run 023: 0.35 ns), so the trim and the first repair
+round put 2,482 delay cells ahead of early leaves, which take 5.5 mW; the
+cause is not yet found. And the clean run reached `6_final` 40 minutes later
+than run 024, so `make signoff` and both release runs together now take more
+than six hours.
+
 Two weaknesses of release 1.1 are known and open. `rtl` leaves 43 of A's 37,990 compare
 points (45 of B's 38,003) to 20,000 random cycles, not to a proof. And B's
 `rtl` wants most of an hour with little else running: a B sign-off beside a
@@ -131,10 +143,10 @@ The test command, which CI runs on every landing:
     make ci
 
 It runs the function checks of `signoff` on the RTL (lock, design, bench,
-coverage, mutants) beside the flow through global placement, then the
-project's own floorplan, scan and spare-cell checks (each also on a bad input
-from `tests/cases/`) and `signoff run --early` on the globally placed
-database. Resizing, detailed placement and the later stages run in `make signoff`.
+coverage, mutants) and the colour copy testbench on its two bad copies of
+the RTL beside the flow through global placement, then the project's own
+floorplan, scan and spare-cell checks (each also on a bad input from
+`tests/cases/`) and `signoff run --early` on the globally placed database. Resizing, detailed placement and the later stages run in `make signoff`.
 
 Other targets:
 
