@@ -136,7 +136,32 @@ Logic                        7.2           6.6           6.6
 Run 026 came to 122.5 mW after its first round. Against it, the ``mclk``
 tree saves 0.75 mW and the extra ``clk`` delay cells cost about 3.7 mW.
 
-6 Not done
+6 Trial of the hold fix
+-----------------------
+
+After the run was stopped, the fix of section 3 was run as one round on
+``base_eco2`` in the clone (``flow/route_eco.sh`` with ``FLOW_VARIANT=base_eco2``,
+``FLOW_ECO_ROUNDS=1``, 14 threads), from 02:30 to 03:03::
+
+    route_eco: 3 cells added (0 net buffers, 1 delay cells), 0 resized, 0 moved, 6 changed nets, wires of 0 of them removed here
+    route_eco: round took 14 min
+    route_eco: base_eco2_eco1, ... hold_wns_fast_ns 0.000 hold_endpoints 0 slew_pins 0 capacitance_pins 0 clock_spread_ns 0.300 clock_early_leaves 0
+
+The delay cell went to ``A_DIN[4]`` before the repair, which then added one
+hold buffer elsewhere, and on sign-off's extraction nothing is left to
+repair. ``signoff run -D variant=base_eco2_eco1 --only slack,electrical,clocks``
+then gives::
+
+    PASS  electrical   19 of 19 items passed, 255 s
+    PASS  slack        39 of 39 items passed, 256 s
+    PASS  clocks       16 of 16 items passed, 577 s
+    figures: period_ns=7.407 setup_slack_ns=0.31072 hold_slack_ns=0.004703
+
+Hold is met by 0.005 ns at the fast corner, against 0.022 ns in release 1.1.
+The trial is not part of a clean run, and the other checks were not run on
+this database.
+
+7 Not done
 ----------
 
 B's metal ECOs, B's sign-off, the base-layer XOR, both gate-level benches,

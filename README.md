@@ -77,8 +77,10 @@ sign-off gives 123.1 mW against the goal of 133 mW, and passes `electrical`,
 `clocks`, `sdc`, `exceptions`, `gatesim`, `rtl`, `ir` and 14 other checks.
 Its `mclk` tree has a largest fanout of 8, 94.9 ps of clock-pin slew and
 0.178 ns of spread. Hold missed by 0.004 ns at one SRAM data pin, which the
-repair rounds left inside their margin; each round now puts a delay cell on
-every endpoint below the margin. The clean `make signoff`, both release runs
+repair rounds left untouched, because the resizer judged it on its own
+estimates. Each round now puts a delay cell at every endpoint that misses
+hold on sign-off's extraction before the repair (c308c6b); one such round on
+run 027's second round gave `slack` 39 of 39, with hold met by 0.005 ns. The clean `make signoff`, both release runs
 and the tag of release 1.2 are still to come, and `signoff/pending` is empty.
 
 Release 1.1, below, stays the signed-off release.
