@@ -120,6 +120,11 @@ cause is not yet found. And the clean run reached `6_final` 40 minutes later
 than run 024, so `make signoff` and both release runs together now take more
 than six hours.
 
+`duplicates` finds about a hundred lines of the colour copy testbench
+(`tests/extra/colour_reset_tb.sv`) repeated from the locked testbench's
+declarations and `dut` hookup, which cannot be shared without editing the
+locked file.
+
 Two weaknesses of release 1.1 are known and open. `rtl` leaves 43 of A's 37,990 compare
 points (45 of B's 38,003) to 20,000 random cycles, not to a proof. And B's
 `rtl` wants most of an hour with little else running: a B sign-off beside a
