@@ -1027,20 +1027,23 @@ of the nets they drive.
 
 The following table gives sign-off's power of the changes against release
 1.1: the first build (run 026) on its routed database and after one repair
-round, and the build with the ``mclk`` tree of section 10.3 (run 027) after
-one round.
+round, the build with the ``mclk`` tree of section 10.3 (run 027) after
+one round, and the release run (run 028) after its two rounds, summed from
+sign-off's instance table of the A stepping.
 
-===========================  ============  ============  ============  ============
-Figure, mW                   Run 024       026, routed   026, round 1  027, round 1
-===========================  ============  ============  ============  ============
-``power_mw``                 148.4         119.5         122.5         123.1
+===========================  ============  ============  ============  ============  ============
+Figure, mW                   Run 024       026, routed   026, round 1  027, round 1  028, round 2
+===========================  ============  ============  ============  ============  ============
+``power_mw``                 148.4         119.5         122.5         123.1         123.1
 SRAM macros                  46.1          28.9                        28.9
 Flip-flops, spares included  51.6          42.9                        42.8
 ``clk`` tree                 28.8          30.8                        33.2
 ``mclk`` tree                2.8           1.2                         0.45
-===========================  ============  ============  ============  ============
+===========================  ============  ============  ============  ============  ============
 
 The ``clk`` tree row holds its buffers, delay cells and clock gates. In run
 027 the tree has 2,482 delay cells ahead of early leaves (5.5 mW), against
 325 in release 1.1, because the balance left the leaves 0.46 ns apart at the
-tree stage. Neither build is signed off yet.
+tree stage (``runs/028-release.rst``, section 6, gives the cause). The
+breakdown of run 028 and its sign-off verdicts were not complete when this
+table was written, and no build of the changes is signed off yet.

@@ -28,3 +28,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 025-power-breakdown,6_final,0.310,0.0,0.022,0,0,1639138,no build; run 024's sign-off outputs of A and B broken down by class and unit and macro access; 148.4 mW: flops 51.6; macros 46.1; clk tree buffers 25.9
 026-power-trial,6_final,-2.855,-635.1,-0.109,0,0,1636719,development build of ba51e16 with the power changes; one repair round; power 119.5 mW before it and 122.5 after; setup and hold misses from the mclk FIFO flops named after their port (fixed in d60a155); mclk gates drive 16 flops with 552 ps of slew and 0.357 ns of spread (open)
 027-release-attempt,6_final,0.311,0.0,-0.004,0,0,1653620,clean clone of d082f53 (mclk tree of designed units); stopped in repair round 3 without a verdict; base_eco1: 123.1 mW; electrical and clocks pass; hold -0.004 ns at one SRAM data pin left inside the repair margin; one more round with c308c6b on base_eco2: slack 39 of 39, hold +0.005
+028-release,6_final,0.311,0.0,0.004,0,0,1653730,clean clone of ee202f7 on 14 threads; two repair rounds leave nothing to repair; A sign-off passing every check ended by 09:15 (drc still running); 123.1 mW summed from instances; B sign-off and both release runs not ended when recorded; clk leaf spread traced to north quadrants and gated leaves

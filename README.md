@@ -11,7 +11,7 @@ across levels is reported.
 
 ![Routed design](runs/routed.png)
 
-The picture shows the routed design of A in run 023 (run 024 wrote the same layout): the macro bands from
+The picture shows the routed design of A in run 028 (`base_eco2`): the macro bands from
 south to north (coordinate macros under the outer texel banks, two texel
 rows, two colour rows), the spare-cell clusters in red along the band edges,
 the root, quadrant, region and local taps of the `clk` tree in green, and
@@ -47,7 +47,7 @@ had the stock tree, which missed the clock limits.
 | Pins | every interface on the south edge in the written order | 393 of 393 in order | unchanged |
 | Routing, DRC and LVS | no DRC, the kit's decks with the density rules, no waiver | `routing`, `antenna`, `drc` 3 of 3, `lvs` 11 of 11 | `routing`, `antenna`, `drc` 3 of 3, `lvs` 11 of 11 |
 | Static IR drop | within 3 % per rail | VDD 0.137 %, VSS 0.209 % | `ir` 2 of 2 |
-| Power | 133 mW or less on the workload, typical corner (`[[goal]]` on `power_mw`, release 1.2) | release 1.1: **148.4 mW**, 31.6 mW of it in the clock (run 021: 201.5 and 83.9 mW); the power changes in run 027 after one repair round: 123.1 mW, not signed off | release 1.1: **148.5 mW** |
+| Power | 133 mW or less on the workload, typical corner (`[[goal]]` on `power_mw`, release 1.2) | release 1.1: **148.4 mW**, 31.6 mW of it in the clock (run 021: 201.5 and 83.9 mW); the power changes in run 027 after one repair round: 123.1 mW; run 028 after two rounds: 123.1 mW (A, summed from sign-off's instance table), not signed off | release 1.1: **148.5 mW** |
 | Spare cells | at least 3 % of cell area, 150 um from every core point | 3.37 %, 126.3 um for every type | 12 of them used |
 | Scan | full scan, clock gating, 8 chains | 8 chains of 11,734 flops, each flushed in the routed netlist | each flushed in B's routed netlist |
 | Gate level | bench on both netlists, no unknown control output after reset | `gatesim` 24 of 24; four-state reset bench passes, SRAM ports idle in core reset | 24 of 24; reset bench passes |
@@ -68,20 +68,18 @@ buffer, the fill engine's buffers and the `mclk` FIFO. `runs/025-power-breakdown
 breaks release 1.1's 148.4 mW down (`make power`).
 
 The first build of the changes (run 026) found two faults in the `mclk`
-FIFO's gates. Both are fixed: the FIFO's flops keep their names for the
-constraints (d60a155), and the `mclk` tree is now built from the designed
-tree's units, with leaves beside each gate copy (d082f53). Run 027, a clean
-`make signoff` of d082f53, was stopped in its third repair round without a
-verdict (`runs/027-release-attempt.rst`). On its first round's database
-sign-off gives 123.1 mW against the goal of 133 mW, and passes `electrical`,
-`clocks`, `sdc`, `exceptions`, `gatesim`, `rtl`, `ir` and 14 other checks.
-Its `mclk` tree has a largest fanout of 8, 94.9 ps of clock-pin slew and
-0.178 ns of spread. Hold missed by 0.004 ns at one SRAM data pin, which the
-repair rounds left untouched, because the resizer judged it on its own
-estimates. Each round now puts a delay cell at every endpoint that misses
-hold on sign-off's extraction before the repair (c308c6b); one such round on
-run 027's second round gave `slack` 39 of 39, with hold met by 0.005 ns. The clean `make signoff`, both release runs
-and the tag of release 1.2 are still to come, and `signoff/pending` is empty.
+FIFO's gates, both fixed (d60a155, d082f53), and run 027 found a hold miss
+that the repair rounds left, also fixed (c308c6b).
+
+Run 028 is the release run of release 1.2: one `make signoff FLOW_CORES=14
+SIGNOFF_JOBS=7` from a clean checkout of commit ee202f7, started at 03:43
+(`runs/028-release.rst`). Its first repair round left no hold miss, and the
+second left nothing to repair. A's sign-off passed every check that had
+ended when this was written, `slack` 39 of 39 included, with setup +0.311 ns
+and hold +0.004 ns at the fast corner; its `drc`, B's sign-off, both release
+runs and the power breakdown had not ended. B's metal ECOs, both gate-level
+benches, A's layout checks and hand-off views and the base-layer XOR passed.
+Release 1.2 is therefore not yet signed off and has no tag.
 
 Release 1.1, below, stays the signed-off release.
 
@@ -113,12 +111,15 @@ within a few cycles of the release, but their colour reads wait for the fill
 of the first line, because the reset clears the tags, and the first pair
 leaves 98 cycles after the release at the earliest.
 
-Run 027 adds two more. The balance of the `clk` tree left its leaves 0.46 ns
-apart at the tree stage (run 023: 0.35 ns), so the trim and the first repair
-round put 2,482 delay cells ahead of early leaves, which take 5.5 mW; the
-cause is not yet found. And the clean run reached `6_final` 40 minutes later
-than run 024, so `make signoff` and both release runs together now take more
-than six hours.
+Runs 027 and 028 add three more. The balance of the `clk` tree leaves its
+leaves 0.46 ns apart at the tree stage (release 1.1: 0.35 ns), so the trim
+and the first repair round put 2,482 delay cells ahead of early leaves, which
+take 5.5 mW. The late leaves hang from the north quadrants and three wide
+regions whose taps are already at the largest size, and 97 of the latest 100
+sit behind clock gates, whose leaves the balance does not resize
+(`scripts/clock_leaves.tcl`, `runs/028-release.rst`, section 6). Hold at the
+fast corner is met by 0.004 ns only (release 1.1: 0.022 ns). And `make
+signoff` now takes more than six hours, and the release runs come on top.
 
 `duplicates` finds about a hundred lines of the colour copy testbench
 (`tests/extra/colour_reset_tb.sv`) repeated from the locked testbench's
