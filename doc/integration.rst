@@ -23,22 +23,27 @@ its transfer can be taken in either form or not at all.
 1.2 Rasterizer
 --------------
 
-The rasterizer must send each quad whole, a first pair followed directly by
-its second pair, and send configuration packets only between quads. A packet
+The rasterizer must send each quad whole, a first pair followed by its second
+pair with no other packet between them, and send configuration packets only
+between quads. Idle cycles may come between the two pairs of a quad. A packet
 that breaks this rule does not hang the link. The open quad or the stray pair
 is dropped and ``STATUS.LINK_ERROR`` is set (sloe-pxp interface, section 2.4),
 so the driver can find the loss by reading ``STATUS``.
 
-``rast_ready`` falls while a config write waits for the quads ahead of it to
-finish, while all slots of the block are busy, and for single cycles in normal
-traffic. Because a config write drains the block, writes are best sent in
+``rast_ready`` falls while all slots of the block are busy, and while
+write-backs take every cycle of the colour write port, which happens only at
+the peak rate (sloe-pxp interface, section 8). It also falls while a config
+write waits for the quads ahead of it to finish, and while a config read waits
+for the pixel pairs ahead of it to issue their last stage (sloe-pxp interface,
+section 3.5). Because a config write drains the block, writes are best sent in
 groups.
 
 Texture memory must not change while quads that sample it are in flight, and a
 write to ``CACHE_CTRL`` must separate the change from the first quad that
-samples the new data. Otherwise the cache can return old texels. A config read
-returns its status packet after all quads ahead of it, which tells the driver
-when those quads have finished.
+samples the new data. Otherwise the cache can return old texels. A core reset
+also invalidates every tag, so it may take the place of that write. A config
+read returns its status packet after all quads ahead of it, which tells the
+driver when those quads have finished.
 
 1.3 Blender
 -----------

@@ -67,8 +67,9 @@ Kind  Name          Body
 3     Config read   One register read, answered by a status packet
 ====  ============  ========================================================
 
-A quad is a first pair followed directly by a second pair. Configuration
-packets may come only between whole quads.
+A quad is a first pair followed by a second pair, with no other packet
+between them. Idle cycles may come between the two pairs of a quad.
+Configuration packets may come only between whole quads.
 
 2.2 Pixel pair
 --------------
@@ -105,7 +106,7 @@ value in ``rast_data[63:0]``. A config read carries the address in
 A quad is open from the transfer of its first pair to the transfer of its
 second pair. The link never hangs on a protocol error. The following table
 gives each error and its outcome. In every case the error bit of ``STATUS``
-is set.
+is set. The error bit is set before the packet that causes it takes effect.
 
 ==========================================  ==============================================
 Packet                                      Outcome
@@ -115,7 +116,10 @@ First pair while a quad is open             The open quad is dropped, the new pa
 Config write or read while a quad is open   The open quad is dropped, the packet is taken as usual
 ==========================================  ==============================================
 
-A dropped quad gives no output and takes no quad number.
+A read of ``STATUS`` that drops a quad therefore returns the error bit set,
+and a write to ``STATUS`` with bit 0 set that drops a quad clears it. A dropped quad
+runs no stage: it makes no fill request, sets no ``RANGE``, gives no output and
+takes no quad number.
 
 3 Configuration registers
 =========================
@@ -166,7 +170,7 @@ Bits     Field       Meaning
 31       COORD       Coordinate set used
 33:32    MATRIX      0 no indirect offset, 1 to 3 use MATRIX[0] to MATRIX[2]
 34       KEEP        This stage's texel becomes the source of later indirect offsets
-35       (reserved)  Ignored
+35       (reserved)  Stored and read back, no effect
 =======  ==========  ==============================================================
 
 The following table gives the operand source codes.
@@ -221,7 +225,7 @@ Bits     Field        Meaning
 1        RANGE        A stepping: reads 0. B stepping: sticky, set by an indirect offset
                       that leaves its texture (section 5.2)
 15:2     (reserved)   Read 0
-31:16    QUADS        Quads accepted before this read, modulo 65536
+31:16    QUADS        Quads numbered (section 4) before this read, modulo 65536
 =======  ===========  =============================================================
 
 3.5 Order of configuration packets
@@ -230,10 +234,15 @@ Bits     Field        Meaning
 Packets take effect in link order. A config write waits in the block until
 every quad ahead of it has finished its last stage, and then takes effect, so
 a quad always runs with the configuration in force when it arrived. While a
-write waits, ``rast_ready`` stays low. A config read returns a status packet
-after every pixel pair that came before it, and reads the value left by every
-packet before it. A write to ``CACHE_CTRL`` invalidates every tag after the
-same wait, so no fill is in flight then.
+write waits, ``rast_ready`` stays low. A config read waits at the link until
+every pixel pair ahead of it has issued its last stage. The packet behind the
+read is taken, and ``rast_ready`` then stays low until the read goes on. The
+read returns a status packet after every pixel pair that came before it, and
+reads the value left by every packet before it.
+
+A write to ``CACHE_CTRL`` invalidates every tag after the same wait as any
+write, so no fill is in flight then, apart from the rest of a line that a core
+reset cancelled, which is dropped (section 7).
 
 4 Blender link
 ==============
@@ -245,9 +254,11 @@ following table gives the header.
 Bits     Field    Meaning
 =======  =======  ============================================================
 15       STATUS   1 for a status packet, 0 for a pixel pair
-14       SECOND   Pixel pair: 0 for the first pair of a quad, 1 for the second
+14       SECOND   Pixel pair: 0 for the first pair of a quad, 1 for the second.
+                  Status packet: 0
 13:12    (zero)
-11:0     QUAD     Pixel pair: quad number. Status packet: bits 7:0 give the address read
+11:0     QUAD     Pixel pair: quad number. Status packet: bits 11:8 are 0 and bits
+                  7:0 give the address read
 =======  =======  ============================================================
 
 A pixel pair carries pixel 0 in ``pix_data[31:0]`` and pixel 1 in
@@ -324,10 +335,10 @@ of it has finished (section 3.5), a clear never meets a lookup of an earlier
 quad, and a quad behind the write has not started. Should a set and a clear
 meet, the set wins.
 
-A config read does not wait for earlier quads. It returns RANGE set for every
-offending lookup of a quad whose last pixel pair left on the blender link
-before the read packet was transferred. For a quad still in the block at that
-time the order is free: the read may or may not see its lookups.
+A config read does not wait for earlier quads to finish. It returns RANGE set
+for every offending lookup of a quad whose last pixel pair left on the blender
+link before the read packet was transferred. For a quad still in the block at
+that time the order is free: the read may or may not see its lookups.
 
 5.3 Combiner
 ------------
@@ -414,12 +425,15 @@ Pairs of several quads miss on lines of one set        Fills run for one waiting
 A fill writes the texel banks while pairs look up      The fill takes the bank slot of one pick. A tag turns valid after its
                                                        whole line is written, so no pair reads part of a line
 A miss on a last stage ahead of a younger hit          The younger pair waits in the reorder buffer. Output order is arrival order
-Combiner write-back and rasterized-colour write meet   The write-back goes first, and ``rast_ready`` may fall for a cycle
+Combiner write-back and rasterized-colour write meet   The write-back goes first. ``rast_ready`` stays low while write-backs take
+                                                       every cycle of the colour write port, which happens only at the peak rate
 A stage reads a register that an earlier stage writes  The read sees the write (section 5.3), at any spacing of the two stages
 A slot is reused by a new quad                         Only after both last stages of the old quad have read their registers
 Config write while quads are in flight                 The write waits for them (section 3.5)
-Config read while pixel pairs are ahead of it          The status packet leaves after them
-``CACHE_CTRL`` write                                   Takes effect with no quad in flight and no fill in flight
+Config read while pixel pairs are ahead of it          The read waits until they have issued their last stage (section 3.5),
+                                                       and its status packet leaves after them
+``CACHE_CTRL`` write                                   Takes effect with no quad in flight and no fill in flight, apart from the
+                                                       dropped rest of a line that a core reset cancelled (section 3.5)
 ``pix_ready`` low                                      Results wait in the reorder buffer, then ``rast_ready`` falls
 Core reset during a fill                               Section 7. The memory controller sees the line taken to its last beat
 Memory reset during a fill                             Section 7. Quads go on with hits, and misses wait for the channel

@@ -326,14 +326,18 @@ flops and drives them to the units as wide buses. Because the pipeline reads
 them directly, a config write waits in the input unit until all quads ahead of
 it have finished their last stage, and only then updates its register. A write to
 ``CACHE_CTRL`` gives a one-cycle ``cache_invalidate`` pulse after the same wait,
-which clears all valid bits. No quad is in flight then, and hence no fill.
+which clears all valid bits. No quad is in flight then, and hence no fill,
+apart from the rest of a line that a core reset cancelled, which the channel
+drops (section 6).
 
-A config read does not wait for the drain. Its value is read in the three
-cycles after the packet leaves the skid buffer, after all earlier writes have
-taken effect and before any later one, and reads are therefore three cycles
-apart. Its status packet reserves a reorder-buffer entry in the same order as
-the last stages of pairs (section 8) and leaves after all pixel pairs ahead of
-it.
+A config read does not wait for earlier quads to finish. It leaves the skid
+buffer once every pixel pair ahead of it has reserved its reorder-buffer
+entry, and the link waits with it (sloe-pxp interface, section 3.5). Its value
+is read in the three cycles after the packet leaves the skid buffer, after all
+earlier writes have taken effect and before any later one, and reads are
+therefore three cycles apart. Its status packet reserves a reorder-buffer
+entry in the same order as the last stages of pairs (section 8) and leaves
+after all pixel pairs ahead of it.
 
 8 Output unit
 =============
@@ -854,10 +858,10 @@ The testbench and its reference model check B when given ``+stepping=b``, and
 A otherwise. In B the lerp rounds half up, and ``STATUS.RANGE`` is the sticky
 flag of sloe-pxp interface, section 5.2. A config read of ``STATUS`` must show
 RANGE set for every offending quad whose second pair has left, and bit 1 is
-left open only while an offending quad is still in the block or a dropped quad
-may have looked up offending texels of its first pair. The following table
-gives the two directed runs of the changes. Both also pass in A mode on the A
-RTL, where they expect truncation and RANGE at 0.
+left open only while an offending quad is still in the block. A dropped quad
+runs no stage and sets no RANGE (sloe-pxp interface, section 2.4). The
+following table gives the two directed runs of the changes. Both also pass in
+A mode on the A RTL, where they expect truncation and RANGE at 0.
 
 ============  ================================================================================
 Run           Cases
