@@ -66,11 +66,13 @@ engine makes a request, every beat still on the link loses the bit.
 
 The following had to be decided to write the model.
 
-* Every reset synchronizer asserts asynchronously, so ``mrst_n`` puts both
-  channel halves and the port into reset in one step, and each of them leaves
-  reset on its own. The engine sees the channel's reset as a synchronous clear
-  at the next ``clk`` edge. Nothing can pass between the two in that window,
-  so the model abandons the engine's line in the same step.
+* ``mrst_n`` puts both channel halves and the port into reset in one step,
+  and each of them leaves reset on its own. The ``clk`` half's copy of the
+  reset is retimed, and it closes the half to the engine before any effect of
+  the ``mclk`` half's reset can reach it, so a beat that the engine takes in
+  that window is one that arrived before the reset. The engine sees the
+  channel's reset two ``clk`` edges later. Nothing can pass between the two in
+  that window, so the model abandons the engine's line in the same step.
 * The core reset reaches the channel as a clear that sets the drop flag when a
   line is in flight, from the toggle until its last beat. The toggles, the held
   address and the FIFO keep running. A request that is already in the crossing

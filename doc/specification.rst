@@ -298,22 +298,38 @@ Gray-coded pointers that cross through ``sync_bit``. ``fill_rsp_ready`` is high
 only while the FIFO has a free entry.
 
 The engine runs on ``core_rst_n`` and the channel's ``clk`` half on
-``mem_rst_n_clk``. The flops that drive signals between the two are cleared
-synchronously by both resets, not asynchronously, and these signals change only
-on a ``clk`` edge. Each side takes the other side's reset through a
-``sync_bit`` of its own (``u_core_clear_sync`` in the channel,
-``u_mem_clear_sync`` in the engine), which retimes the assertion as well as
-the release. An asynchronous assertion of either reset therefore cannot
-change an input of the other side between edges. A memory reset reaches the
-engine two cycles after it clears the channel, so an engine that saw the
-channel accept its request moves to receiving and abandons the fill there.
+``mem_rst_n_clk``, and each stays out of the other's reset. The flops that
+drive signals between the two therefore take their own reset only as a
+synchronous clear, from a copy that changes on ``clk`` edges alone and clears
+all of them on one edge. The channel's copy is ``mem_rst_n_clk`` itself, which
+``u_mem_reset_clk`` retimes on assertion as well as on release. The engine's
+copy is ``core_rst_n`` retimed by ``u_core_retime_sync``. The engine thus
+clears two cycles after the rest of the core and leaves reset two cycles after
+it, and it shows itself busy to the owner until then. Each side takes the
+other side's copy through a ``sync_bit`` of its own (``u_core_clear_sync`` in
+the channel, ``u_mem_clear_sync`` in the engine), so a reset reaches the other
+side two cycles after it clears its own. An engine that saw the channel accept
+its request before a memory reset moves to receiving and abandons the fill
+there. The engine's request is decoded from its state, and the line address is
+loaded in every idle cycle, so a start that a core reset cuts short can change
+the state bit but never part of the address.
+
+A memory reset clears the ``mclk`` half's write pointer at once, so its Gray
+code can jump by more than one bit. The ``clk`` half reads the pointer through
+one more flop after its ``sync_bit``, and the jump cannot reach ``avail`` before
+the cycle in which ``mem_rst_n_clk`` falls, which holds ``avail`` and
+``req_ready`` at 0. Because ``mrst_n`` is held low for at least two cycles of
+each clock (integration notes, section 2), the retimed clear takes effect at
+the latest on the fourth ``clk`` edge after ``mrst_n`` falls, before the
+``mclk`` half leaves reset and samples the request toggle and read pointer
+again.
 
 The effects of each reset alone are given in sloe-pxp interface, section 7.
 Inside the block they come about as follows. A core reset clears the engine.
 The channel's ``clk`` half, which stays out of reset, marks the line in flight
 for dropping, takes and drops its beats up to the one with the last flag, and
 forwards no new request before that beat. A memory reset clears both halves of
-the channel and the FIFO. The engine sees it as a synchronous clear and abandons
+the channel and the FIFO. The engine sees it two cycles later and abandons
 the fill, the requested line's tag stays invalid, and ``wake`` pulses once the
 channel can take a request again. The waiting contexts then replay, miss, and
 the owner requests the line again.
@@ -381,8 +397,9 @@ stable while they are read.
 ----------
 
 Each reset pin has a ``reset_sync`` in each clock that it reaches, with
-asynchronous assertion and release synchronized to that clock. The following
-table gives the synchronized resets and what they clear.
+release synchronized to that clock. Assertion is asynchronous but for
+``mem_rst_n_clk``, whose assertion is retimed as well (section 6). The
+following table gives the synchronized resets and what they clear.
 
 =================  ==========  =======  ====================================================================
 Reset              Pin         Clock    Clears
@@ -903,8 +920,15 @@ not RTL changes of A and follow section 13.
 After release 1.1 the RTL changed for power only, with the reasons of
 section 15: the colour copies' read and write enables, the texel banks' read
 enable and the clock gates on three register groups. Ports, pin order,
-cycle timing and function are unchanged, and the frozen items are those of
-the release 1.2 commit.
+cycle timing and function are unchanged.
+
+The fill boundary then changed again for design review R3, because each side
+still cleared its boundary flops from its own reset as that reset asserted
+asynchronously. A memory reset close to a ``clk`` edge could then leave the
+read pointer cleared under a live channel, and the engine could finish a line
+with a stale beat and mark it valid. Ports, pin order and function are
+unchanged. The fill engine leaves a core reset two cycles after the rest of the
+core, and the channel's beats reach the engine one cycle later than before.
 
 15 Power
 ========

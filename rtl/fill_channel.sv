@@ -4,7 +4,7 @@
 
 module fill_channel (
     input           clk,
-    input           core_rst_n,
+    input           core_clear_n,
     input           mem_rst_n_clk,
     input           mclk,
     input           mem_rst_n,
@@ -38,7 +38,7 @@ module fill_channel (
 
     fill_channel_clk u_clk_half (
         .clk           (clk),
-        .core_rst_n    (core_rst_n),
+        .core_clear_n  (core_clear_n),
         .mem_rst_n_clk (mem_rst_n_clk),
         .req_valid     (req_valid),
         .req_addr      (req_addr),

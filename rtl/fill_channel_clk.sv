@@ -4,7 +4,7 @@
 
 module fill_channel_clk (
     input                   clk,
-    input                   core_rst_n,
+    input                   core_clear_n,
     input                   mem_rst_n_clk,
 
     // Fill engine
@@ -25,11 +25,10 @@ module fill_channel_clk (
     input  [8*65-1:0]       fifo_words
 );
 
-    // Both resets act here only as synchronous clears, so nothing seen by
-    // the engine changes between clock edges. The synchronizers therefore
-    // run without a reset and settle while the memory reset is held. The
-    // core reset is retimed first, because this side keeps running while it
-    // asserts.
+    // The engine stays out of the memory reset. This half takes it from a
+    // synchronizer that retimes the assertion too, so the flops that the
+    // engine sees clear on one edge. The core reset comes as the engine's
+    // retimed copy, through a synchronizer of this half's own.
 
     // ========================================================================
     // Crossings from mclk
@@ -43,7 +42,7 @@ module fill_channel_clk (
     sync_bit u_core_clear_sync (
         .clk   (clk),
         .rst_n (1'b1),
-        .d     (core_rst_n),
+        .d     (core_clear_n),
         .q     (core_live)
     );
 
@@ -63,11 +62,21 @@ module fill_channel_clk (
         );
     end
 
+    // A memory reset clears the mclk half's pointer at once, and its Gray code
+    // jumps. One more stage holds that jump back until the retimed reset has
+    // closed this half to the engine.
+    logic [3:0] write_gray_late;
+
+    always_ff @(posedge clk) begin
+        write_gray_late <= write_gray_sync;
+    end
+
     // ========================================================================
     // Pointers and head
     // ========================================================================
 
     logic       live;
+    logic       serving;
     logic [3:0] write_count;
     logic [3:0] read_count;
     logic [3:0] read_next;
@@ -76,7 +85,7 @@ module fill_channel_clk (
 
     always_comb begin
         for (int i = 0; i < 4; i++) begin
-            write_count[i] = ^(write_gray_sync >> i);
+            write_count[i] = ^(write_gray_late >> i);
         end
     end
 
@@ -96,9 +105,10 @@ module fill_channel_clk (
     logic do_pop;
     logic popped_last;
 
-    assign req_ready   = live && req_toggle == ack_sync && !line_pending && !dropping;
+    assign serving     = live && mem_rst_n_clk;
+    assign req_ready   = serving && req_toggle == ack_sync && !line_pending && !dropping;
     assign accept      = req_valid && req_ready && core_live;
-    assign avail       = (live && !dropping) ? count : 4'd0;
+    assign avail       = (serving && !dropping) ? count : 4'd0;
     assign do_pop      = dropping ? count != 4'd0 : pop;
     assign popped_last = do_pop && head_last;
 

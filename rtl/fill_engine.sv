@@ -7,6 +7,7 @@ module fill_engine (
     input                   core_rst_n,
     input                   mem_rst_n_clk,
     input                   scan_en,
+    output                  core_clear_n,
 
     // Start from the owner logic
     input                   start_valid,
@@ -32,7 +33,7 @@ module fill_engine (
     output                  wake,
 
     // Fill channel
-    output logic            req_valid,
+    output                  req_valid,
     output logic [23:0]     req_addr,
     input                   req_ready,
     input  [3:0]            avail,
@@ -41,9 +42,10 @@ module fill_engine (
     output                  pop
 );
 
-    // Control flops are cleared synchronously, so the channel sees the
-    // request and the pop change only on clock edges. The memory reset is
-    // retimed first, because this side keeps running while it asserts.
+    // The channel stays out of the core reset, so the flops behind the
+    // request and the pop clear from a retimed copy of it and change only on
+    // clock edges. The channel takes that copy through a synchronizer of its
+    // own, two cycles later.
 
     localparam logic [1:0] IDLE    = 2'd0;
     localparam logic [1:0] REQUEST = 2'd1;
@@ -68,6 +70,13 @@ module fill_engine (
     logic        take_even;
     logic        take_odd;
     logic        last_write;
+
+    sync_bit u_core_retime_sync (
+        .clk   (clk),
+        .rst_n (1'b1),
+        .d     (core_rst_n),
+        .q     (core_clear_n)
+    );
 
     sync_bit u_mem_clear_sync (
         .clk   (clk),
@@ -95,29 +104,34 @@ module fill_engine (
     assign write_issue = state == RECEIVE && pending && bubble_p4;
     assign write_addr  = {set, pending_word};
     assign last_write  = write_issue && writes == 5'd15;
-    assign idle        = state == IDLE;
+    assign idle        = state == IDLE && core_clear_n;
+    assign req_valid   = state == REQUEST;
     assign tag_finish  = last_write;
     assign tag_set     = set;
     assign wake        = last_write || (state == ABANDON && req_ready);
 
+    // The line and set load in every idle cycle, so a start that a core
+    // reset cuts short can change the state bit alone, never part of the
+    // address.
     always_ff @(posedge clk) begin
-        if (!core_rst_n) begin
-            state     <= IDLE;
-            set       <= '0;
-            req_valid <= 1'b0;
-            req_addr  <= '0;
-            beat      <= '0;
-            held      <= '0;
-            pending   <= 1'b0;
-            writes    <= '0;
+        if (state == IDLE) begin
+            set      <= start_set;
+            req_addr <= start_line;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!core_clear_n) begin
+            state   <= IDLE;
+            beat    <= '0;
+            held    <= '0;
+            pending <= 1'b0;
+            writes  <= '0;
         end else begin
             case (state)
                 IDLE: begin
                     if (start_valid) begin
-                        state     <= REQUEST;
-                        set       <= start_set;
-                        req_valid <= 1'b1;
-                        req_addr  <= start_line;
+                        state <= REQUEST;
                     end
                 end
                 // A memory reset that clears the channel in the cycle of the
@@ -125,12 +139,11 @@ module fill_engine (
                 // follows the accept and abandons the fill from RECEIVE.
                 REQUEST: begin
                     if (req_ready) begin
-                        state     <= RECEIVE;
-                        req_valid <= 1'b0;
-                        beat      <= '0;
-                        held      <= '0;
-                        pending   <= 1'b0;
-                        writes    <= '0;
+                        state   <= RECEIVE;
+                        beat    <= '0;
+                        held    <= '0;
+                        pending <= 1'b0;
+                        writes  <= '0;
                     end
                 end
                 RECEIVE: begin
@@ -212,7 +225,7 @@ module fill_engine (
     assign bubble_coming = bubble_p1 || bubble_p2 || bubble_p3;
 
     always_ff @(posedge clk) begin
-        if (!core_rst_n) begin
+        if (!core_clear_n) begin
             pick_hold <= 1'b0;
         end else begin
             pick_hold <= state == RECEIVE && !mem_lost && write_wanted && !bubble_coming && !pick_hold;
@@ -224,7 +237,7 @@ module fill_engine (
     // ========================================================================
 
     always_ff @(posedge clk) begin
-        if (core_rst_n && mem_live && pop) begin
+        if (core_clear_n && mem_live && pop) begin
             assert (head_last == (beat == 5'd31))
                 else $error("fill beat %0d with last flag %0b", beat, head_last);
         end

@@ -55,7 +55,11 @@ module sloe_pxp
         .rst_n_out (mem_rst_n)
     );
 
-    reset_sync u_mem_reset_clk (
+    // The fill channel's clk half clears synchronously, and the fill engine
+    // beside it stays out of the memory reset.
+    reset_sync #(
+        .ASYNC_ASSERT (1'b0)
+    ) u_mem_reset_clk (
         .clk       (clk),
         .rst_n_in  (mrst_n),
         .test_mode (test_mode),

@@ -409,6 +409,7 @@ module texture_unit (
         .bank_address (bank_address)
     );
 
+    logic        fill_core_clear_n;
     logic        req_valid;
     logic [23:0] req_addr;
     logic        req_ready;
@@ -422,6 +423,7 @@ module texture_unit (
         .core_rst_n    (core_rst_n),
         .mem_rst_n_clk (mem_rst_n_clk),
         .scan_en       (scan_en),
+        .core_clear_n  (fill_core_clear_n),
         .start_valid   (fill_start),
         .start_line    (fill_line),
         .start_set     (fill_set),
@@ -448,7 +450,7 @@ module texture_unit (
 
     fill_channel u_fill_channel (
         .clk            (clk),
-        .core_rst_n     (core_rst_n),
+        .core_clear_n   (fill_core_clear_n),
         .mem_rst_n_clk  (mem_rst_n_clk),
         .mclk           (mclk),
         .mem_rst_n      (mem_rst_n),
