@@ -2,10 +2,11 @@
 # check_reset_boundary.tcl              Resets reach the fill boundary on edges
 # ==============================================================================
 
-# Each reset alone leaves the other side of the fill boundary running. A data
-# pin on that side must therefore not see the reset's asynchronous assertion
-# through logic, only through a synchronizer, or a flop there can capture a
-# signal that changes between clock edges.
+# Each reset alone leaves the other side of the fill boundary running. Its
+# asynchronous assertion must reach the data pins of the running side only
+# through a synchronizer, and the same holds for a flop being reset whose
+# output feeds the running side, or a running flop can capture a signal that
+# changes between clock edges.
 
 set root [file dirname [file dirname [file normalize [info script]]]]
 
@@ -34,69 +35,197 @@ unset -nocomplain ::env(SLOE_FLOW)
 read_sdc $root/constraints/sloe_pxp_func.sdc
 
 # ==============================================================================
-# Data pins that a reset reaches through logic
+# Netlist helpers
 # ==============================================================================
 
-# Every data pin that the outputs of one reset synchronizer reach through
-# enabled arcs. The trace starts at the synchronizer's flops, because the
-# timer does not trace on from a clear pin.
-proc reached_data_pins {synchronizer} {
-    set starts {}
-    foreach cell [all_registers -cells] {
-        if {[string match "$synchronizer.*" [get_full_name $cell]]} {
-            foreach pin [get_pins -of_objects $cell -filter "direction==output"] {
-                lappend starts $pin
-            }
+# Fanout endpoints through enabled arcs. The timer stops at a clear or set
+# pin and does not trace on to the flop's output.
+proc endpoints {from} {
+    return [get_fanout -from $from -endpoints_only -flat -trace_arcs enabled]
+}
+
+# Outputs that a pin clears or sets asynchronously, none for other pins
+proc cleared_outputs {pin} {
+    set outputs {}
+    foreach edge [concat {*}[get_timing_edges -from $pin]] {
+        if {[$edge role] eq "Reg Set/Clr"} {
+            lappend outputs [$edge to_pin]
         }
     }
-    if {![llength $starts]} {
-        error "check_reset_boundary: no flops of $synchronizer"
+    return $outputs
+}
+
+# First stages of sync_bit (first) and reset_sync (stages[0]) instances, as
+# synthesis names them. The second stages are named q and stages[1].
+proc first_stage {cell} {
+    return [regexp {(^|\.)(u_\w*sync\.first|u_\w*reset\w*\.(g_\w+\.)?stages\[0\])(\$|$)} $cell]
+}
+
+# Functional data pins of the flops. A scan flop takes SCD only while
+# scan_en is high, which the functional mode rules out, and the timer keeps
+# that pin's setup check all the same.
+set data_pins [dict create]
+foreach pin [all_registers -data_pins] {
+    if {[get_name $pin] eq "D"} {
+        dict set data_pins [get_full_name $pin] 1
     }
+}
+
+proc data_endpoints {from} {
     set pins {}
-    foreach pin [get_fanout -from $starts -endpoints_only -flat -trace_arcs enabled] {
-        if {[get_name $pin] eq "D"} {
-            lappend pins [get_full_name $pin]
+    foreach pin [endpoints $from] {
+        if {[dict exists $::data_pins [get_full_name $pin]]} {
+            lappend pins $pin
         }
     }
     return $pins
 }
 
-set failures 0
+# ==============================================================================
+# Asynchronously asserted nets
+# ==============================================================================
 
-# rst_n alone: the channel's clk half keeps running
-set running {}
-foreach pin [reached_data_pins u_core_reset] {
-    if {[string match {*clear_sync*} $pin]} {
-        continue
+# The reset port and the outputs of every flop that it clears or sets. The
+# trace does not continue through the outputs of ordinary flops that the
+# synchronized reset clears, which is a known limit of this check.
+proc asserted_net {port} {
+    set ports [get_ports -quiet $port]
+    if {![llength $ports]} {
+        error "check_reset_boundary: no port $port"
     }
-    if {[string match {u_texture.u_fill_channel.u_clk_half.*} $pin]} {
-        lappend running $pin
+    set starts $ports
+    set flops {}
+    foreach pin [endpoints $ports] {
+        set outputs [cleared_outputs $pin]
+        if {[llength $outputs]} {
+            lappend flops [get_full_name [get_cells -of_objects $pin]]
+            lappend starts {*}$outputs
+        }
+    }
+    if {![llength $flops]} {
+        error "check_reset_boundary: $port asserts no flop asynchronously"
+    }
+    return [list $starts [lsort -unique $flops]]
+}
+
+# ==============================================================================
+# Rules
+# ==============================================================================
+
+# judge RULE PORT RESET RUNNING: the data pins that the reset of PORT
+# reaches. A pin of a running flop fails the rule RULE, and a pin of a flop
+# being reset fails RULE_flops when that flop's outputs reach a running data
+# pin. RESET and RUNNING tell a flop's side from its name.
+proc judge {rule port reset running} {
+    lassign [asserted_net $port] starts asserting
+    set reached [data_endpoints $starts]
+    if {![llength $reached]} {
+        error "check_reset_boundary: $port reaches no data pin"
+    }
+
+    set direct {}
+    set synchronized 0
+    set traced 0
+    set hops {}
+    foreach pin $reached {
+        set cell [get_cells -of_objects $pin]
+        set name [get_full_name $cell]
+        if {[first_stage $name]} {
+            incr synchronized
+            continue
+        }
+        if {$name in $asserting} {
+            continue
+        }
+        if {[$running $name]} {
+            lappend direct [get_full_name $pin]
+            continue
+        }
+        if {![$reset $name]} {
+            continue
+        }
+
+        incr traced
+        set targets {}
+        foreach target [data_endpoints [get_pins -of_objects $cell -filter "direction==output"]] {
+            set sink [get_full_name [get_cells -of_objects $target]]
+            if {![first_stage $sink] && [$running $sink]} {
+                lappend targets [get_full_name $target]
+            }
+        }
+        if {[llength $targets]} {
+            set line "[get_full_name $pin] -> [lindex $targets 0]"
+            if {[llength $targets] > 1} {
+                append line " and [expr {[llength $targets] - 1}] more"
+            }
+            lappend hops $line
+        }
+    }
+
+    set failed 0
+    if {[llength $direct]} {
+        puts "FAIL $rule  [llength $direct] flops on the running side take $port through logic"
+        foreach pin $direct {
+            puts "  $pin"
+        }
+        incr failed
+    } else {
+        puts "PASS $rule  no flop on the running side takes $port through logic"
+    }
+    if {[llength $hops]} {
+        puts "FAIL ${rule}_flops  [llength $hops] flops take $port as data and feed the running side"
+        foreach line $hops {
+            puts "  $line"
+        }
+        incr failed
+    } else {
+        puts "PASS ${rule}_flops  no flop that takes $port as data feeds the running side (cleared asynchronously [llength $asserting], synchronizer inputs $synchronized, other data pins $traced)"
+    }
+    return $failed
+}
+
+# ==============================================================================
+# Sides of the boundary
+# ==============================================================================
+
+set clk_registers [dict create]
+foreach cell [all_registers -clock clk -cells] {
+    dict set clk_registers [get_full_name $cell] 1
+}
+
+proc in_channel {cell} {
+    return [string match {u_texture.u_fill_channel.*} $cell]
+}
+
+proc outside_channel {cell} {
+    return [expr {![in_channel $cell]}]
+}
+
+proc outside_channel_clk {cell} {
+    return [expr {![in_channel $cell] && [dict exists $::clk_registers $cell]}]
+}
+
+# Neither side may be empty
+foreach {test description} {in_channel "in the fill channel" outside_channel_clk "on clk outside the fill channel"} {
+    set count 0
+    foreach cell [all_registers -cells] {
+        incr count [$test [get_full_name $cell]]
+    }
+    if {!$count} {
+        error "check_reset_boundary: no register $description"
     }
 }
-if {[llength $running]} {
-    puts "FAIL core_reset  [llength $running] data pins in the fill channel see rst_n through logic, first [lindex $running 0]"
-    incr failures
-} else {
-    puts "PASS core_reset  no data pin of the fill channel's clk half sees rst_n through logic"
-}
+
+# ==============================================================================
+# Verdicts
+# ==============================================================================
+
+# rst_n alone: the fill channel keeps running. Its mclk half is reached only
+# through synchronizers.
+set failures [judge core_reset rst_n outside_channel in_channel]
 
 # mrst_n alone: every clk register outside the channel keeps running
-set running {}
-foreach pin [reached_data_pins u_mem_reset_clk] {
-    if {[string match {u_texture.u_fill_channel.*} $pin]} {
-        continue
-    }
-    if {[string match {u_mem_reset_clk.*} $pin] || [string match {*clear_sync*} $pin]} {
-        continue
-    }
-    lappend running $pin
-}
-if {[llength $running]} {
-    puts "FAIL memory_reset  [llength $running] data pins outside the fill channel see mrst_n through logic, first [lindex $running 0]"
-    incr failures
-} else {
-    puts "PASS memory_reset  no data pin outside the fill channel sees mrst_n through logic"
-}
+incr failures [judge memory_reset mrst_n in_channel outside_channel_clk]
 
 puts [expr {$failures ? "check_reset_boundary: FAIL, $failures failed" : "check_reset_boundary: PASS"}]
 if {$failures} {

@@ -234,6 +234,10 @@ run_spare_check() {
     env SLOE_PLACED="$placed" "$@" timeout 1200 openroad -no_init -exit scripts/check_spares.tcl
 }
 
+run_reset_check() {
+    env SLOE_DB="$placed" SLOE_VARS="$settings" "$@" timeout 1200 openroad -no_init -exit scripts/check_reset_boundary.tcl
+}
+
 echo "== check_floorplan"
 run_floorplan_check >"$logs/check_floorplan.log" 2>&1 || fail "check_floorplan, see $logs/check_floorplan.log"
 grep -E "^(PASS|FAIL)" "$logs/check_floorplan.log"
@@ -246,8 +250,7 @@ grep -E "^(PASS|FAIL)" "$logs/check_spares.log"
 # The fill boundary's resets. A failure listed in signoff/pending is reported
 # as open and does not stop the landing, as sign-off treats its own rows.
 echo "== check_reset_boundary"
-if env SLOE_DB="$placed" SLOE_VARS="$settings" timeout 1200 openroad -no_init -exit \
-        scripts/check_reset_boundary.tcl >"$logs/check_reset_boundary.log" 2>&1; then
+if run_reset_check >"$logs/check_reset_boundary.log" 2>&1; then
     grep -E "^(PASS|FAIL)" "$logs/check_reset_boundary.log"
 elif grep -qE "^FAIL " "$logs/check_reset_boundary.log" && grep -q "^reset_boundary " signoff/pending; then
     grep -E "^(PASS|FAIL)" "$logs/check_reset_boundary.log"
@@ -285,6 +288,7 @@ echo "== bad inputs"
 expect_failure pin_order_moved pin_order run_floorplan_check SLOE_PIN_ORDER=tests/cases/pin_order_moved.tcl
 expect_failure routing_layers routing_layers run_floorplan_check SLOE_SETTINGS=tests/cases/settings_top_layer.tcl
 expect_failure spares_line_removed reach run_spare_check SLOE_EDIT=tests/cases/spares_line_removed.tcl
+expect_failure reset_engine_clear_async core_reset_flops run_reset_check SLOE_EDIT=tests/cases/reset_engine_clear_async.tcl
 expect_failure sdc_unmatched sdc_match judge_case tests/cases/sdc_unmatched.sdc "" "$logs/case_sdc_unmatched"
 expect_failure sdc_unconstrained endpoints judge_case tests/cases/sdc_unconstrained.sdc "" "$logs/case_sdc_unconstrained"
 expect_failure macro_overlap macros judge_case constraints/sloe_pxp_func.sdc tests/cases/macro_overlap.tcl "$logs/case_macro_overlap"
