@@ -150,16 +150,23 @@ model that covers it.
    * - R3
      - The asynchronous assertion of one reset changed the outputs of the fill
        engine or the channel's ``clk`` half between edges, while the other
-       side, on the same clock and out of reset, was sampling them.
+       side, on the same clock and out of reset, was sampling them. Each side
+       also cleared its own boundary flops synchronously from a reset that
+       falls asynchronously, so they could take the old or the cleared value
+       independently. A memory reset before the last beat could then leave a
+       valid tag over a stale beat.
      - Serious
-     - Each side takes the other side's reset through a ``sync_bit`` of its
-       own, which retimes the assertion as well as the release, so the
-       boundary signals change only on ``clk`` edges. On the placed design of
-       run 012 no data pin of the channel's ``clk`` half sees ``rst_n`` through
-       logic and none outside the channel sees ``mrst_n`` (27 and 20 pins
-       before).
-     - ``scripts/check_reset_boundary.tcl``, ``core_reset`` (a reset off the
-       clock edges), ``mem_reset``
+     - Each side clears its boundary flops from a copy of its own reset that
+       is retimed on assertion as well as release, and takes the other
+       side's copy through a ``sync_bit`` of its own, so the boundary signals
+       change only on ``clk`` edges and each side's flops clear on one edge
+       (specification, section 6). On the placed design no flop that takes
+       either reset as data feeds the other side, against 35 flops for
+       ``rst_n`` and 8 for ``mrst_n`` before, and no data pin of the running
+       side sees either reset through logic.
+     - ``scripts/check_reset_boundary.tcl`` (``core_reset_flops``,
+       ``memory_reset_flops``, ``core_reset``, ``memory_reset``) and its
+       bad case; testbench runs ``core_reset``, ``mem_reset``
    * - R4
      - The timing sign-off of A does not cover the paths that the B changes
        activate. With the rounding input tied low its carry path is untimed, and
