@@ -81,6 +81,20 @@ runs and the power breakdown had not ended. B's metal ECOs, both gate-level
 benches, A's layout checks and hand-off views and the base-layer XOR passed.
 Release 1.2 is therefore not yet signed off and has no tag.
 
+The fill boundary changed after run 028 (commit 60930e8, design review R3,
+specification, sections 6 and 14). Each side of the boundary between the fill
+engine and the channel's `clk` half had still cleared its own boundary flops
+synchronously from its own reset as that reset asserted asynchronously. Each
+now clears them from a copy of its own reset that is retimed on assertion as
+well as release. The locked testbench passes its twelve runs on the changed
+RTL with the workload at 2.000 pixel stages per cycle, B's bench and the
+colour copy bench pass, and sign-off's `lock`, `design`, `bench`, `coverage`
+and `mutants` pass with the same survivor (mutant 3). The widened
+`scripts/check_reset_boundary.tcl` lists 35 flops that take `rst_n` as data
+and feed the channel and 8 that take `mrst_n` as data and feed the engine on
+the RTL before the change, and none after. The changed RTL has not yet been
+laid out to sign-off, so no release includes it.
+
 Release 1.1, below, stays the signed-off release.
 
 Release 1.1 is signed off on both steppings: run 024 gives SIGNOFF PASS for
@@ -109,7 +123,8 @@ late all three fail, against none (`make extra-cases`). It still judges the
 outputs only. The register 4 writes of the first quads after a reset come
 within a few cycles of the release, but their colour reads wait for the fill
 of the first line, because the reset clears the tags, and the first pair
-leaves 98 cycles after the release at the earliest.
+leaves 100 cycles after the release at the earliest (the bench's two `reset`
+runs).
 
 Runs 027 and 028 add three more. The balance of the `clk` tree leaves its
 leaves 0.46 ns apart at the tree stage (release 1.1: 0.35 ns), so the trim
@@ -120,6 +135,18 @@ sit behind clock gates, whose leaves the balance does not resize
 (`scripts/clock_leaves.tcl`, `runs/028-release.rst`, section 6). Hold at the
 fast corner is met by 0.004 ns only (release 1.1: 0.022 ns). And `make
 signoff` now takes more than six hours, and the release runs come on top.
+
+The fill boundary change leaves one weakness. At the first `clk` edge of a
+core reset the engine's flops still take the outputs of core flops that the
+reset clears asynchronously (the fill start and the pipeline's valid bits),
+two cycles before the engine's own retimed clear. A start cut short there can
+change only the engine's state bit, so the channel sees either no request or a
+request for the whole line being started, whose beats it then drops. A write
+slot cut short changes only the engine's own counters, which the clear resets.
+Each such flop has one clock period to settle before the channel samples the
+signals it drives, as a synchronizer's first stage has. The reset-boundary
+check does not trace through flops that a reset clears asynchronously, so it
+does not cover this.
 
 `duplicates` finds about a hundred lines of the colour copy testbench
 (`tests/extra/colour_reset_tb.sv`) repeated from the locked testbench's
