@@ -93,13 +93,13 @@ reason = "scan flops replace plain flops at the floorplan and the chains are sti
 # ----------------------------------------------------------------------------
 
 # The fill channel's crossings, specification section 6. Synthesis merges the
-# top bit of the write count with that of its Gray copy, so the count's bit
+# top bit of each pointer with that of its Gray copy, so the count's bit
 # stands for the Gray bit.
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_texture.u_fill_channel.u_clk_half.read_gray", "u_texture.u_fill_channel.u_clk_half.req_toggle",
           "u_texture.u_fill_channel.u_mclk_half.ack_toggle", "u_texture.u_fill_channel.u_mclk_half.write_gray",
-          "u_texture.u_fill_channel.u_mclk_half.write_count[3]"]
+          "u_texture.u_fill_channel.u_mclk_half.write_count[3]", "u_texture.u_fill_channel.u_clk_half.read_count[3]"]
 reason = "request and acknowledge toggles and the FIFO's Gray pointers, each through sync_bit"
 
 [[crossing]]
