@@ -4,6 +4,7 @@
 
 module texture_unit (
     input                   clk,
+    // Also the data input of the fill engine's retiming synchronizer
     /* verilator lint_off SYNCASYNCNET */
     input                   core_rst_n,
     /* verilator lint_on SYNCASYNCNET */
