@@ -309,9 +309,11 @@ eco_figures "setup"
 # run 027 it left an SRAM data pin at -0.004 ns in two rounds while it
 # reported every endpoint above its margin. The cells therefore go in first,
 # on sign-off's extraction, and again for whatever the resizer leaves.
+# The endpoints are chosen before the first insertion, because an edit of
+# the netlist frees the timer's path ends and reading one then crashes it.
 proc hold_delay_cells {} {
     set delay_cell [lindex [get_lib_cells */sg13g2_dlygate4sd1_1] 0]
-    set count 0
+    set endpoints {}
     foreach path_end [find_timing_paths -path_delay min -group_path_count 100 \
                           -endpoint_path_count 1 -slack_max 0] {
         set pin [get_property $path_end endpoint]
@@ -319,11 +321,14 @@ proc hold_delay_cells {} {
             puts "route_eco: hold endpoint [get_full_name $pin] left, setup slack too small"
             continue
         }
-        insert_buffer -load_pins $pin -buffer_cell $delay_cell \
-            -buffer_name eco_hold_delay -net_name eco_hold_net
-        incr count
+        lappend endpoints [get_full_name $pin]
     }
-    return $count
+
+    foreach name $endpoints {
+        insert_buffer -load_pins [get_pins $name] -buffer_cell $delay_cell \
+            -buffer_name eco_hold_delay -net_name eco_hold_net
+    }
+    return [llength $endpoints]
 }
 
 set delay_cells [hold_delay_cells]
