@@ -92,8 +92,15 @@ colour copy bench pass, and sign-off's `lock`, `design`, `bench`, `coverage`
 and `mutants` pass with the same survivor (mutant 3). The widened
 `scripts/check_reset_boundary.tcl` lists 35 flops that take `rst_n` as data
 and feed the channel and 8 that take `mrst_n` as data and feed the engine on
-the RTL before the change, and none after. The changed RTL has not yet been
-laid out to sign-off, so no release includes it.
+the RTL before the change, and none after. Run 029 (`runs/029-fill-boundary.rst`)
+laid the changed RTL out from a clean checkout of 60930e8 up to the first
+repair round, and the session ended before either stepping's sign-off, so no
+release includes it. A sign-off of its routed database before repair passed
+every check that had ended but `slack`, which misses hold at the fast corner
+by 0.011 ns on the 2 endpoints that repair round 1 mends, and `antenna`,
+which fails on one net (net34685, a FIFO head bit to the fill engine's
+holding flops, ratio 289.99 against 200 on Metal2) that the flow's antenna
+passes left. The cause of that net is not found.
 
 Release 1.1, below, stays the signed-off release.
 
