@@ -4,8 +4,7 @@
 
 module texture_unit (
     input                   clk,
-    // Also the data input of the fill engine's retiming synchronizer
-    /* verilator lint_off SYNCASYNCNET */
+    /* verilator lint_off SYNCASYNCNET */ // also the fill engine's retiming synchronizer's data input
     input                   core_rst_n,
     /* verilator lint_on SYNCASYNCNET */
     input                   mclk,
