@@ -247,4 +247,139 @@ foreach inst [list $a21oi $nand2 $decode_tie $o21ai $inv $nor2 $mux2 $spare_flop
 eco::report_gates "range flag"
 eco::reroute range
 eco::write
+
+# ==============================================================================
+# Antenna load
+# ==============================================================================
+
+# Each lane's flag reaches its spare gate over a long wire, and a rerouted
+# net gets the same layers again. On run 030's database the wire of
+# u_texture.u_address_l1.range_flag charged spare_02_06_nor2/B to 211.99 times
+# its gate area on Metal3 and 263.31 on Metal4, against 200, through two
+# reroutes. A diode would be a new cell. Instead, the free spare gate of the
+# failing pin's cluster with the most input gate area takes the net on every
+# input, beside the failing pin, so the wire charges several times the gate
+# area. Its output stays unloaded, as a free spare's is.
+
+# Input gate area of each master, summed over its signal inputs, from the
+# cells' LEF that the flow reads
+proc input_gate_areas {} {
+    set channel [open $::env(ECO_VARS)]
+    set text [read $channel]
+    close $channel
+    if {![regexp -line {^set env\(SC_LEF\) "([^"]*)"} $text -> value]} {
+        error "eco_range: SC_LEF is not set in $::env(ECO_VARS)"
+    }
+    set lef [subst -nocommands $value]
+    set channel [open $lef]
+    set areas [dict create]
+    set master ""
+    set pin ""
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^\s*MACRO\s+(\S+)} $line -> master]} {
+            set pin ""
+        } elseif {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
+        } elseif {$master ne "" && $pin ne "" && [regexp {^\s*ANTENNAGATEAREA\s+([0-9.eE+-]+)} $line -> area]} {
+            dict set areas $master $pin $area
+        }
+    }
+    close $channel
+    if {![dict size $areas]} {
+        error "eco_range: no ANTENNAGATEAREA in $lef"
+    }
+    return $areas
+}
+
+# Net and pin of each VIOLATED line in a check_antennas report
+proc antenna_pins {report} {
+    set found {}
+    set net ""
+    set pin ""
+    set channel [open $report]
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^Net: (\S+)} $line -> net]} {
+            set pin ""
+        } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
+        } elseif {[string match *VIOLATED* $line] && $net ne "" && $pin ne ""
+                  && [list $net $pin] ni $found} {
+            lappend found [list $net $pin]
+        }
+    }
+    close $channel
+    return $found
+}
+
+proc load_antenna_pins {change} {
+    set block [ord::get_db_block]
+    set report $::env(ECO_REPORTS)/eco_${change}_antennas_load.log
+    set violations [check_antennas -report_file $report]
+    if {$violations == 0} {
+        return
+    }
+    set areas [input_gate_areas]
+    set clusters [eco::clusters]
+    set loaded {}
+    foreach pair [antenna_pins $report] {
+        lassign $pair net_name pin
+        set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL" || $inst ni $eco::used
+            || ![regexp {^(spare_\d+_\d+)_} $inst_name -> prefix]} {
+            continue
+        }
+        set net [eco::net $net_name]
+        set cells [dict get $clusters $prefix]
+        set low [eco::pin_net [dict get $cells tielo] L_LO]
+        set best NULL
+        set best_area 0.0
+        dict for {kind cell} $cells {
+            set master [[$cell getMaster] getName]
+            if {[string match tie* $kind] || [[$cell getMaster] isSequential]
+                || $cell in $eco::used || ![eco::free $cell $low] || ![dict exists $areas $master]} {
+                continue
+            }
+            set area 0.0
+            foreach iterm [$cell getITerms] {
+                if {[$iterm isInputSignal]} {
+                    set area [expr {$area + [dict get $areas $master [[$iterm getMTerm] getName]]}]
+                }
+            }
+            if {$area > $best_area} {
+                set best $cell
+                set best_area $area
+            }
+        }
+        if {$best eq "NULL"} {
+            error "eco_range: no free spare gate in $prefix to load $net_name beside $pin"
+        }
+        foreach iterm [$best getITerms] {
+            if {[$iterm isInputSignal]} {
+                eco::connect $best [[$iterm getMTerm] getName] $net
+            }
+        }
+        eco::use $best
+        lappend loaded $net $low
+        puts [format "eco: %s, %s takes %s on its inputs (%.4f um2 of gate) beside %s" \
+            $change [$best getName] $net_name $best_area $pin]
+    }
+    if {![llength $loaded]} {
+        return
+    }
+    eco::report_gates "range flag"
+    global_route -start_incremental
+    foreach net [lsort -unique $loaded] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $::env(ECO_REPORTS)/eco_${change}_antennas_load_drc.rpt \
+        -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+    if {![design_is_routed]} {
+        error "eco: the design has unrouted nets"
+    }
+    eco::write
+}
+
+load_antenna_pins range
 eco::check_antennas range
