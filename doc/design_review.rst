@@ -160,10 +160,11 @@ model that covers it.
        is retimed on assertion as well as release, and takes the other
        side's copy through a ``sync_bit`` of its own, so the boundary signals
        change only on ``clk`` edges and each side's flops clear on one edge
-       (specification, section 6). On the placed design no flop that takes
-       either reset as data feeds the other side, against 35 flops for
-       ``rst_n`` and 8 for ``mrst_n`` before, and no data pin of the running
-       side sees either reset through logic.
+       (specification, section 6). On the placed design and on run 030's
+       routed A stepping no flop that takes either reset as data feeds the
+       other side, against 35 flops for ``rst_n`` and 8 for ``mrst_n``
+       before, and no data pin of the running side sees either reset through
+       logic.
      - ``scripts/check_reset_boundary.tcl`` (``core_reset_flops``,
        ``memory_reset_flops``, ``core_reset``, ``memory_reset``) and its
        bad case; testbench runs ``core_reset``, ``mem_reset``

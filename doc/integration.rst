@@ -92,20 +92,20 @@ The chip's tree must give the neighbours' registers the latency that the
 block's own tree gives its registers, because the port budgets of section 4
 count from there. The following table gives the insertion delay from each
 clock pin to the block's registers, as the Liberty models of the A stepping
-in run 028 hold it (``min_clock_tree_path`` and
+in run 030 hold it (``min_clock_tree_path`` and
 ``max_clock_tree_path``), for an ideal edge at the pin.
 
 =====================  ===================  ===================
 Corner                 ``clk``              ``mclk``
 =====================  ===================  ===================
-slow_1p08V_125C        1.648 to 2.072 ns    0.782 to 0.953 ns
-typ_1p20V_25C          1.062 to 1.387 ns    0.502 to 0.607 ns
-fast_1p32V_m40C        0.738 to 0.988 ns    0.347 to 0.412 ns
+slow_1p08V_125C        1.581 to 1.987 ns    0.794 to 0.988 ns
+typ_1p20V_25C          1.033 to 1.291 ns    0.507 to 0.630 ns
+fast_1p32V_m40C        0.716 to 0.896 ns    0.349 to 0.429 ns
 =====================  ===================  ===================
 
 The lower ``clk`` figures are those of a falling edge at the pin. For a
-rising edge the models hold at least 1.787 ns at the slow corner, 1.140 ns at
-the typical corner and 0.780 ns at the fast corner.
+rising edge the models hold at least 1.701 ns at the slow corner, 1.089 ns at
+the typical corner and 0.739 ns at the fast corner.
 
 Both resets are bounded from the pin to the first flip-flop by one ``clk``
 period (7.407 ns) without clock latency, and carry no hold check, because
@@ -129,7 +129,7 @@ placed against it. ``mclk``, ``mrst_n`` and the fill ports are at the east end.
 Every signal pin is a Metal2 rectangle 0.20 um wide and 0.80 um deep on the
 die edge (y = 0), and the pins stand 6.72 um apart, 14 tracks of 0.48 um.
 The following table gives the centres of some pins in the LEF abstract of
-run 028, whose outline is 2,834.88 x 1,795.50 um.
+run 030, whose outline is 2,834.88 x 1,795.50 um.
 
 ======================  ===========  ====================================
 Pin                     x (um)       Slot of the order
@@ -189,16 +189,16 @@ latency differs by corner. An input's maximum delay is
 its budget plus the late arrival at the reference register, and its minimum
 delay is the early arrival. An output's maximum delay is its budget less the
 late arrival, and its minimum delay is the early arrival negated. The following
-table gives the arrivals of run 028, with the functional figures of a
+table gives the arrivals of run 030, with the functional figures of a
 rasterizer input and a blender output.
 
 =================  =================  =================  ==================  ===================
 Corner             ``clk`` arrival    ``mclk`` arrival   ``rast_valid``      ``pix_valid``
                    early, late        early, late        min, max            min, max
 =================  =================  =================  ==================  ===================
-slow_1p08V_125C    1.841, 2.035 ns    0.921, 1.018 ns    1.841, 5.035 ns     -1.841, 1.265 ns
-typ_1p20V_25C      1.197, 1.323 ns    0.585, 0.647 ns    1.197, 4.323 ns     -1.197, 1.977 ns
-fast_1p32V_m40C    0.831, 0.918 ns    0.396, 0.438 ns    0.831, 3.918 ns     -0.831, 2.382 ns
+slow_1p08V_125C    1.777, 1.964 ns    0.953, 1.054 ns    1.777, 4.964 ns     -1.777, 1.336 ns
+typ_1p20V_25C      1.152, 1.274 ns    0.605, 0.669 ns    1.152, 4.274 ns     -1.152, 2.026 ns
+fast_1p32V_m40C    0.798, 0.882 ns    0.409, 0.452 ns    0.798, 3.882 ns     -0.798, 2.418 ns
 =================  =================  =================  ==================  ===================
 
 Read on the netlist with the SPEF of its corner, each hand-off SDC gives
@@ -220,22 +220,22 @@ otherwise count the clock pin's driver into every arc. The supply pins are
 The model has no early and late spread on the block's tree and assumes an
 ideal edge at the clock pin. Against the netlist and SPEF under the same
 constraints its port slacks differ by up to the derate spread over the
-clock's longest insertion (10 % of 2.07 ns for ``clk`` at the slow corner)
+clock's longest insertion (10 % of 1.99 ns for ``clk`` at the slow corner)
 plus 0.06 ns for the clock pin's slew, and ``make handoff`` fails beyond
-that. On run 028 the largest difference was 0.197 ns at the slow corner,
+that. On run 030 the largest difference was 0.198 ns at the slow corner,
 with the model the more optimistic. Chip timing that is closer than this to
 a budget must be judged on the netlist and SPEF.
 
-Every port budget of the functional mode is met at every corner of run 028.
+Every port budget of the functional mode is met at every corner of run 030.
 The following table gives the least port slack on the netlist, under the
 hand-off SDC, and in the model.
 
 =================  ===========================================  =============  ==========================
 Corner             Netlist, least slack                         Model          Largest model difference
 =================  ===========================================  =============  ==========================
-slow_1p08V_125C    0.220 ns, hold of ``rast_data[17]``           0.324 ns       +0.197 ns
-typ_1p20V_25C      0.106 ns, hold of ``rast_data[17]``           0.188 ns       +0.125 ns
-fast_1p32V_m40C    0.052 ns, hold of ``rast_data[20]``           0.100 ns       +0.085 ns
+slow_1p08V_125C    0.227 ns, hold of ``fill_rsp_data[42]``       0.297 ns       +0.198 ns
+typ_1p20V_25C      0.128 ns, hold of ``fill_rsp_data[60]``       0.172 ns       +0.127 ns
+fast_1p32V_m40C    0.063 ns, hold of ``fill_rsp_data[60]``       0.091 ns       +0.086 ns
 =================  ===========================================  =============  ==========================
 
 5 Power and grid connection
@@ -244,7 +244,7 @@ fast_1p32V_m40C    0.052 ns, hold of ``rast_data[20]``           0.100 ns       
 The block has one supply pair, ``VDD`` and ``VSS``, for its cells and
 macros, and no level shifters or isolation. Its grid ends on TopMetal1 and
 TopMetal2, and its LEF pins are the core ring and the stripes on those two
-layers. The following table gives them as the LEF abstract of run 028 holds
+layers. The following table gives them as the LEF abstract of run 030 holds
 them, with positions from the die's south-west corner.
 
 =======  =========  ==================================================  ========================================
@@ -261,8 +261,8 @@ own Metal1 rails and Metal5 stripes over the macros (specification, section
 10.3), which the chip does not see. The abstract obstructs Metal1 to
 TopMetal2 over the whole core, so the chip's straps must stop at the block's
 outline and join the ring, or lie on the block's pins of the same net. Fed
-at its TopMetal2 pins, the block's static IR drop is 0.278 % on ``VDD`` and
-0.148 % on ``VSS``, within the 3 % allowed (sign-off ``ir``, run 028).
+at its TopMetal2 pins, the block's static IR drop is 0.116 % on ``VDD`` and
+0.124 % on ``VSS``, within the 3 % allowed (sign-off ``ir``, run 030).
 
 6 Hand-off views
 ================
@@ -296,7 +296,7 @@ sign-off sets. The corners then differ only in capacitance: ground and
 coupling capacitance are scaled by 1.12 at the slow corner, 1.00 at the
 typical corner and 0.88 at the fast corner, and resistance stays nominal.
 ``make handoff`` checks each corner's total capacitance against the
-typical corner's by that factor. For run 028 the typical SPEF equals
+typical corner's by that factor. For run 030 the typical SPEF equals
 sign-off's apart from its header and the two tie-cell names below, and the
 slow and fast ones give every net the total capacitance of sign-off's to
 0.001 %. The kept tie cells of the B-stepping provisions have a slash in
@@ -307,9 +307,9 @@ from ``tests/cases/``: two pins swapped in the LEF, two labels swapped in
 the GDS, one net's parasitics dropped from the SPEF, a SPEF with its
 capacitance a quarter high, a cell of no library in the netlist, a stale
 register name and a sourced helper in the SDC, and a clock-to-output delay
-5 ns late in the model. In run 028, with two threads and beside other
-sign-off jobs, the A views took 26 minutes to build and check and the B views
-25 minutes, and all 22 checks passed on each.
+5 ns late in the model. In run 030, with two threads and beside other
+sign-off jobs, the A views took 25 minutes to build and check and the B views
+21 minutes, and all 22 checks passed on each.
 
 7 B stepping
 ============
@@ -327,26 +327,10 @@ B stepping keeps the A stepping's pins, outline, power pins, LEF abstract
 and base layers. Its netlist, SPEF, SDC and timing models change with its
 wiring and come from ``make handoff FLOW_VARIANT=b`` on its own routed
 results. The port figures of section 4.1 and the insertion delays of
-section 2 are then those of the B views. In run 028 the ``mclk`` figures of
-the B views round to those of the A views in the tables there. The following
-table gives the ``clk`` figures that differ. All but the rising-edge minimum
-at the slow corner lie within 0.003 ns of the A views.
-
-=================  ======================================  ==================  ==================
-Corner             Figure                                  A views             B views
-=================  ======================================  ==================  ==================
-slow_1p08V_125C    Insertion delay                         1.648 to 2.072 ns   1.648 to 2.073 ns
-slow_1p08V_125C    Insertion delay, rising edge, minimum   1.787 ns            1.770 ns
-slow_1p08V_125C    Arrival, early and late                 1.841, 2.035 ns     1.839, 2.033 ns
-typ_1p20V_25C      Insertion delay, rising edge, minimum   1.140 ns            1.137 ns
-typ_1p20V_25C      Arrival, early and late                 1.197, 1.323 ns     1.195, 1.321 ns
-fast_1p32V_m40C    Insertion delay                         0.738 to 0.988 ns   0.737 to 0.988 ns
-fast_1p32V_m40C    Insertion delay, rising edge, minimum   0.780 ns            0.778 ns
-fast_1p32V_m40C    Arrival, early and late                 0.831, 0.918 ns     0.830, 0.917 ns
-=================  ======================================  ==================  ==================
-
-The ``clk`` port delays of the B views follow from these arrivals as
-section 4.1 describes (``pix_valid`` maximum 1.267, 1.979 and 2.383 ns).
+section 2 are then those of the B views. In run 030 every figure of the B
+views rounds to that of the A views in the tables there: the insertion delays
+are the same to 1 ps, and the port delays of the hand-off SDC differ by
+0.1 ps at most.
 
 ``scripts/xor_base_layers.py`` compares two layouts on every layer that the
 kit's stream map does not name as metal or via, in one tiled pass with
@@ -356,8 +340,8 @@ xor-base`` runs it on the B layout against the A layout (``XOR_A`` and
 those skipped. The B layout must come back empty. The comparison covers the
 Activ and GatPoly fill too, which the density fill places from the cell
 outlines and front-end shapes alone, so the B layout's fill must repeat the
-A layout's. On run 028 the B layout came back empty against the A layout,
-with 12 layers compared and 35 skipped, in 307 s with two threads and 250 um
-tiles. The A layout against itself took 260 s. ``make xor-cases``
+A layout's. On run 030 the B layout came back empty against the A layout,
+with 12 layers compared and 35 skipped, in 242 s with two threads and 250 um
+tiles. The A layout against itself took 226 s. ``make xor-cases``
 shows that it finds one ``sg13g2_inv_1`` moved by one site (Activ, GatPoly,
 Cont and pSD differ) and one added (NWell too).

@@ -741,19 +741,21 @@ Each change is a patch of the RTL in ``eco/`` and an OpenROAD script that edits
 A's routed database. The patches apply to a copy of ``rtl/``, which stays
 frozen. The scripts find their nets and spare cells by query, so another A
 database may give other clusters. The following table gives each change and the
-spare cells it takes on run 024's database (``base_eco2``), the same as on run
-021's (``base_eco1``).
+spare cells it takes on run 030's database (``base_eco2``). On run 024's
+database the rounding took ``spare_08_06_tiehi`` and the range flag cluster
+``spare_03_07`` with ``spare_02_08_xor2``, 11 cells, with no antenna load.
 
 ==========  =======================================================  ==========================================
-Change      Netlist edit                                             Spare cells on run 024
+Change      Netlist edit                                             Spare cells on run 030
 ==========  =======================================================  ==========================================
-Rounding    The load of ``ROUND`` (one buffer) moves from            ``spare_08_06_tiehi``, 1 cell
+Rounding    The load of ``ROUND`` (one buffer) moves from            ``spare_08_19_tiehi``, 1 cell
             ``u_round_tie`` to the tie-high net of the nearest
             cluster
-Range flag  The sticky flag of sloe-pxp interface, section 5.2,      Cluster ``spare_03_07``: a21oi, nand2,
-            in one cluster beside the STATUS write decode and held   o21ai, inv, nor2, mux2, ``flop_a`` and both
-            in the cluster's scan flop, with its reset through a     ties; ``spare_02_08_xor2`` and its
-            spare xor2                                               tie-low; 11 cells
+Range flag  The sticky flag of sloe-pxp interface, section 5.2,      Cluster ``spare_02_06``: a21oi, nand2,
+            in one cluster beside the STATUS write decode and held   o21ai, inv, nor2, mux2, ``flop_a``, both
+            in the cluster's scan flop, with its reset through a     ties and the xor2 that loads the lane 1
+            spare xor2                                               flag; ``spare_03_06_xor2`` and its
+                                                                     tie-low; 12 cells
 ==========  =======================================================  ==========================================
 
 The STATUS write decode has no net of its own in A. The range script takes it
@@ -794,7 +796,18 @@ shift-mode recovery of that branch fell from +0.029 to -0.002 ns; on run
 
 Each script then removes the wires of the nets it changed, routes them again
 with an incremental global route and the detailed router, and checks antennas.
-No diode is added, because it would be a new cell. The detailed router also
+No diode is added, because it would be a new cell. A range flag reaches its
+gate in the cluster over a long wire, and a rerouted net gets the same layers
+again: on run 030's database the wire of ``range_flag_l1`` charged the nor2's
+input to 211.99 times its gate area on Metal3 and 263.31 on Metal4, against
+200, through two reroutes. Where the first check fails on an input of a spare
+cell that the range change uses, the free combinational spare of that cell's
+cluster with the most input gate area therefore takes the net on all its
+inputs, and the nets are routed again. The added gate area lies beside the
+failing input, and the spare's output stays unloaded. On run 030's database
+the cluster's xor2 took the flag (0.887 um2 of gate beside the nor2's 0.242),
+the next check found no net over the rules, and the change uses 12 spare
+cells. The detailed router also
 moves wires of neighbouring nets: on run 019's database it gave an untouched
 net of A a Metal3 run of 283.9 times its gate area, against the limit of 200.
 A net that the antenna check names therefore loses its wires and is routed
@@ -869,7 +882,19 @@ Timing is from sign-off's own extraction. The bench, coverage, mutants,
 ``gatesim``, ``power`` and ``ir`` checks of B run the testbench with its B
 switch, on the B RTL and on B's final netlist. In run 016 the reset xor2 was
 placed 47 um from its net and B's shift-mode recovery fell to -0.002 ns; with
-the pair chosen by distance, B's recovery equals A's.
+the pair chosen by distance, B's recovery equals A's in run 024.
+
+Run 030 cut B from the A database of the changed fill boundary (section 6),
+with the spare cells of section 13.1. A passes sign-off with 29 checks
+(setup +0.340 ns at the slow corner, hold +0.018 ns at the fast corner,
+recovery +1.692 ns in ``func`` and +2.407 ns in ``shift``, 119.5 mW). B's
+ECOs left no routing or antenna violation, the base-layer XOR found 0 of 12
+layers different, and B's ``frozen``, ``equiv``, ``rtl``, ``lvs``,
+``routing``, ``antenna``, ``slack`` and ``gatesim`` pass, with setup and hold
+as in A. B's recovery is lower than A's, +0.659 ns in ``func`` and +1.328 ns
+in ``shift`` at the slow corner, at the range flag's spare flop, whose reset
+comes through the xor2 223.5 um away. B's ``drc`` had not ended when the run
+was stopped, so B of run 030 is not signed off.
 
 The testbench and its reference model check B when given ``+stepping=b``, and
 A otherwise. In B the lerp rounds half up, and ``STATUS.RANGE`` is the sticky
@@ -1056,22 +1081,25 @@ of the nets they drive.
 The following table gives sign-off's power of the changes against release
 1.1: the first build (run 026) on its routed database and after one repair
 round, the build with the ``mclk`` tree of section 10.3 (run 027) after
-one round, and the release run (run 028) after its two rounds, summed from
+one round, the release run (run 028) after its two rounds, and the build with
+the fill boundary of section 6 (run 030) after its two rounds, summed from
 sign-off's instance table of the A stepping.
 
-===========================  ============  ============  ============  ============  ============
-Figure, mW                   Run 024       026, routed   026, round 1  027, round 1  028, round 2
-===========================  ============  ============  ============  ============  ============
-``power_mw``                 148.4         119.5         122.5         123.1         123.1
-SRAM macros                  46.1          28.9                        28.9
-Flip-flops, spares included  51.6          42.9                        42.8
-``clk`` tree                 28.8          30.8                        33.2
-``mclk`` tree                2.8           1.2                         0.45
-===========================  ============  ============  ============  ============  ============
+===========================  ==========  ===========  ============  ============  ============  ============
+Figure, mW                   Run 024     026, routed  026, round 1  027, round 1  028, round 2  030, round 2
+===========================  ==========  ===========  ============  ============  ============  ============
+``power_mw``                 148.4       119.5        122.5         123.1         123.1         119.5
+SRAM macros                  46.1        28.9                       28.9                        28.6
+Flip-flops, spares included  51.6        42.9                       42.8                        42.8
+``clk`` tree                 28.8        30.8                       33.2                        29.7
+``mclk`` tree                2.8         1.2                        0.45                        0.51
+===========================  ==========  ===========  ============  ============  ============  ============
 
 The ``clk`` tree row holds its buffers, delay cells and clock gates. In run
 027 the tree has 2,482 delay cells ahead of early leaves (5.5 mW), against
 325 in release 1.1, because the balance left the leaves 0.46 ns apart at the
-tree stage (``runs/028-release.rst``, section 6, gives the cause). The
-breakdown of run 028 and its sign-off verdicts were not complete when this
-table was written, and no build of the changes is signed off yet.
+tree stage (``runs/028-release.rst``, section 6, gives the cause). Run 030's
+placement leaves them 0.43 ns apart, and its tree has 556 delay cells
+(1.5 mW). Sign-off passes A of run 030 with 119.5 mW, within the goal of
+133 mW (``make power``, ``runs/030-fill-boundary-signoff.rst``). Run 028's
+breakdown was not complete when its record was written.

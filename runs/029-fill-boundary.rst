@@ -83,9 +83,9 @@ on one net::
 
 The net is one bit of the FIFO head, which reaches the four holding columns
 of the fill engine and its write data. The flow's antenna repair put a diode
-on it in each of its last three passes and still reported the net, and the
-repair rounds do not repair antennas. Run 028 had no such net. The cause is
-not found, so A's sign-off would fail ``antenna`` on this layout.
+on it in each of its passes and still reported the net. Run 028 had no such
+net. The antenna step of repair round 1 mends it
+(``runs/030-fill-boundary-signoff.rst``, section 3).
 
 The instances of ``power/instances.tsv`` sum to 118.4 mW on ``base``, before
 the repair rounds (run 028: 123.1 mW after them).
@@ -111,8 +111,8 @@ round passed the step.
 
 The run was stopped at 01:30, with the end of the session, while the
 repair rounds took sign-off's extraction of ``base_eco1``. Round 2,
-``scripts/signoff.sh``            (both sign-offs, B's metal ECOs, the gate-level
+``scripts/signoff.sh`` (both sign-offs, B's metal ECOs, the gate-level
 benches, the base-layer XOR and the hand-off views) and the release runs
-did not run. The antenna net of section 2 is not explained, and the
-``drc``                           and ``mutants`` checks of the probe did not end. The integration
-notes keep run 028's figures until a run of the changed RTL ends.
+did not run, and the ``drc`` and ``mutants`` checks of the probe did not
+end. The integration notes keep run 028's figures until a run of the changed
+RTL ends.

@@ -30,3 +30,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 027-release-attempt,6_final,0.311,0.0,-0.004,0,0,1653620,clean clone of d082f53 (mclk tree of designed units); stopped in repair round 3 without a verdict; base_eco1: 123.1 mW; electrical and clocks pass; hold -0.004 ns at one SRAM data pin left inside the repair margin; one more round with c308c6b on base_eco2: slack 39 of 39, hold +0.005
 028-release,6_final,0.311,0.0,0.004,0,0,1653730,clean clone of ee202f7 on 14 threads; two repair rounds leave nothing to repair; A sign-off passing every check ended by 09:15 (drc still running); 123.1 mW summed from instances; B sign-off and both release runs not ended when recorded; clk leaf spread traced to north quadrants and gated leaves
 029-fill-boundary,6_final,0.000,0.0,-0.011,0,0,,clean clone of 60930e8 (fill boundary retimed clears) on 8 threads; 201 trim cells; sign-off extraction of base: setup met and hold -0.011 ns on 2 endpoints; repair round 1 (371 cells) crashed once (fixed in 0b39739); stopped at 01:30 in round 1 evaluation; probe sign-off of base: all ended checks pass but slack (hold) and antenna (1 net); 118.4 mW before repair
+030-fill-boundary-signoff,6_final,0.340,0.0,0.018,0,0,1649020,clean clone of 989f1f4 on a copy of run 029's build (stamps matched up to 6_final); two repair rounds leave nothing to repair; antenna net of run 029 mended by round 1; A SIGNOFF PASS 29 checks with 119.5 mW; B range ECO stopped on an antenna net (make signoff FAIL 6 of 11 steps); with 3485bd7 B steps rerun by hand: ECOs 1 and 12 spare cells; XOR empty; B sign-off passed every check but drc (not ended at landing)

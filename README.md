@@ -11,7 +11,7 @@ across levels is reported.
 
 ![Routed design](runs/routed.png)
 
-The picture shows the routed design of A in run 028 (`base_eco2`): the macro bands from
+The picture shows the routed design of A in run 030 (`base_eco2`): the macro bands from
 south to north (coordinate macros under the outer texel banks, two texel
 rows, two colour rows), the spare-cell clusters in red along the band edges,
 the root, quadrant, region and local taps of the `clk` tree in green, and
@@ -47,7 +47,7 @@ had the stock tree, which missed the clock limits.
 | Pins | every interface on the south edge in the written order | 393 of 393 in order | unchanged |
 | Routing, DRC and LVS | no DRC, the kit's decks with the density rules, no waiver | `routing`, `antenna`, `drc` 3 of 3, `lvs` 11 of 11 | `routing`, `antenna`, `drc` 3 of 3, `lvs` 11 of 11 |
 | Static IR drop | within 3 % per rail | VDD 0.137 %, VSS 0.209 % | `ir` 2 of 2 |
-| Power | 133 mW or less on the workload, typical corner (`[[goal]]` on `power_mw`, release 1.2) | release 1.1: **148.4 mW**, 31.6 mW of it in the clock (run 021: 201.5 and 83.9 mW); the power changes in run 027 after one repair round: 123.1 mW; run 028 after two rounds: 123.1 mW (A, summed from sign-off's instance table), not signed off | release 1.1: **148.5 mW** |
+| Power | 133 mW or less on the workload, typical corner (`[[goal]]` on `power_mw`, release 1.2) | release 1.1: **148.4 mW**, 31.6 mW of it in the clock (run 021: 201.5 and 83.9 mW); the power changes in run 027 after one repair round: 123.1 mW; run 028 after two rounds: 123.1 mW (A, summed from sign-off's instance table), not signed off; run 030 (changed fill boundary): **119.5 mW**, A signed off, goal met | release 1.1: **148.5 mW** |
 | Spare cells | at least 3 % of cell area, 150 um from every core point | 3.37 %, 126.3 um for every type | 12 of them used |
 | Scan | full scan, clock gating, 8 chains | 8 chains of 11,734 flops, each flushed in the routed netlist | each flushed in B's routed netlist |
 | Gate level | bench on both netlists, no unknown control output after reset | `gatesim` 24 of 24; four-state reset bench passes, SRAM ports idle in core reset | 24 of 24; reset bench passes |
@@ -94,13 +94,27 @@ and `mutants` pass with the same survivor (mutant 3). The widened
 and feed the channel and 8 that take `mrst_n` as data and feed the engine on
 the RTL before the change, and none after. Run 029 (`runs/029-fill-boundary.rst`)
 laid the changed RTL out from a clean checkout of 60930e8 up to the first
-repair round, and the session ended before either stepping's sign-off, so no
-release includes it. A sign-off of its routed database before repair passed
-every check that had ended but `slack`, which misses hold at the fast corner
-by 0.011 ns on the 2 endpoints that repair round 1 mends, and `antenna`,
-which fails on one net (net34685, a FIFO head bit to the fill engine's
-holding flops, ratio 289.99 against 200 on Metal2) that the flow's antenna
-passes left. The cause of that net is not found.
+repair round. Run 030 (`runs/030-fill-boundary-signoff.rst`) is `make
+signoff FLOW_CORES=8 SIGNOFF_JOBS=6` in a clean checkout of 989f1f4 on a copy
+of run 029's build folder: the flow's content stamps matched run 029's up to
+the routed database, so it began at the repair rounds. Two rounds left
+nothing to repair, and the antenna step of the first mended the net
+(net34685) that the flow's antenna passes had left. A (`base_eco2`) is
+signed off: SIGNOFF PASS, 29 checks, with setup +0.340 ns, hold +0.018 ns
+at the fast corner and 119.5 mW on the workload, within the `power_mw` goal
+of 133 mW. A's layout checks, gate-level benches and hand-off views passed.
+B's range ECO then stopped on one net over the antenna rules, so that `make
+signoff` ended `signoff: FAIL, 6 of 11 steps failed`. With the ECO's
+antenna load (3485bd7, specification, section 13.1), B's steps of
+`scripts/signoff.sh` ran again by hand in the same checkout, moved to
+3485bd7, on the same build. B's layout then passed with 1 spare cell for
+the rounding and 12 for the range flag, the base-layer XOR found 0 of 12
+layers different, B's gate-level benches and hand-off views passed, and B's
+sign-off passed every check but `drc`, which had not ended when the runs were
+stopped at 06:35. B of the changed RTL is therefore not signed off, one
+`make signoff` that ends `signoff: PASS` is still to run, and no release
+includes the change. `runs/signoff.csv` holds run 030's figures for A and
+release 1.1's for B.
 
 Release 1.1, below, stays the signed-off release.
 
@@ -133,15 +147,19 @@ of the first line, because the reset clears the tags, and the first pair
 leaves 100 cycles after the release at the earliest (the bench's two `reset`
 runs).
 
-Runs 027 and 028 add three more. The balance of the `clk` tree leaves its
-leaves 0.46 ns apart at the tree stage (release 1.1: 0.35 ns), so the trim
-and the first repair round put 2,482 delay cells ahead of early leaves, which
-take 5.5 mW. The late leaves hang from the north quadrants and three wide
-regions whose taps are already at the largest size, and 97 of the latest 100
-sit behind clock gates, whose leaves the balance does not resize
-(`scripts/clock_leaves.tcl`, `runs/028-release.rst`, section 6). Hold at the
-fast corner is met by 0.004 ns only (release 1.1: 0.022 ns). And `make
-signoff` now takes more than six hours, and the release runs come on top.
+Release 1.2's layouts add two more. The balance of the `clk` tree leaves its
+leaves 0.43 ns apart at the tree stage on run 029's placement (0.46 ns in runs
+027 and 028; release 1.1: 0.35 ns), so the trim and the repair rounds put
+delay cells ahead of early leaves: 556 in run 030 (1.5 mW), against 2,482 in
+run 027. In run 028 the late leaves hung from the north quadrants and three
+wide regions whose taps are already at the largest size, and 97 of the latest
+100 sat behind clock gates, whose leaves the balance does not resize
+(`scripts/clock_leaves.tcl`, `runs/028-release.rst`, section 6). And `make
+signoff` takes more than six hours from an empty build folder: run 029 took
+3 h 29 min to the routed database on eight threads, about 50 minutes of it in
+the detailed router's five antenna passes; in run 030 the two repair rounds
+took 1 h 19 min, A's sign-off 2 h 22 min, most of it in `drc`, and B's layout,
+which B's sign-off waits for, 1 h 18 min. The release runs come on top.
 
 The fill boundary change leaves one weakness. At the first `clk` edge of a
 core reset the engine's flops still take the outputs of core flops that the
