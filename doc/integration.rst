@@ -83,10 +83,11 @@ other. All crossings are synchronized inside the block.
 
 ``rst_n`` and ``mrst_n`` may be asserted at any time, alone or together, with
 no relation to either clock. Each must be held low for at least two cycles of
-each clock in which it is synchronized. Release is synchronized inside the
-block, and the neighbours need no synchronizer of their own. Because ``mrst_n``
-is synchronized in both clocks, ``clk`` and ``mclk`` must both run while it is
-released. ``rst_n`` needs ``clk``.
+each clock in which it is synchronized, and ``mrst_n`` also for at least four
+cycles of ``clk``. Release is synchronized inside the block, and the neighbours
+need no synchronizer of their own. Because ``mrst_n`` is synchronized in both
+clocks, ``clk`` and ``mclk`` must both run while it is released. ``rst_n``
+needs ``clk``.
 
 The chip's tree must give the neighbours' registers the latency that the
 block's own tree gives its registers, because the port budgets of section 4

@@ -318,11 +318,13 @@ A memory reset clears the ``mclk`` half's write pointer at once, so its Gray
 code can jump by more than one bit. The ``clk`` half reads the pointer through
 one more flop after its ``sync_bit``, and the jump cannot reach ``avail`` before
 the cycle in which ``mem_rst_n_clk`` falls, which holds ``avail`` and
-``req_ready`` at 0. Because ``mrst_n`` is held low for at least two cycles of
-each clock (integration notes, section 2), the retimed clear takes effect at
-the latest on the fourth ``clk`` edge after ``mrst_n`` falls, before the
-``mclk`` half leaves reset and samples the request toggle and read pointer
-again.
+``req_ready`` at 0. The retimed clear takes effect at the latest on the fourth
+``clk`` edge after ``mrst_n`` falls. Because ``mrst_n`` is held low for at
+least four cycles of ``clk`` (integration notes, section 2), that edge comes no
+later than the rise of ``mrst_n``, and the ``mclk`` half leaves reset only on
+the second ``mclk`` edge after the rise. At every ratio of the two clocks the
+clear is therefore done before the ``mclk`` half samples the request toggle and
+read pointer again.
 
 The effects of each reset alone are given in sloe-pxp interface, section 7.
 Inside the block they come about as follows. A core reset clears the engine.
