@@ -27,7 +27,8 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 024-release,6_final,0.310,0.0,0.022,0,0,1639138,clean clone of 0425e42; every database equal to run 023's; signoff: PASS 9 of 9 steps in 4 h 10 min; SIGNOFF PASS for A and B; --release SIGNOFF PASS on A and B
 025-power-breakdown,6_final,0.310,0.0,0.022,0,0,1639138,no build; run 024's sign-off outputs of A and B broken down by class and unit and macro access; 148.4 mW: flops 51.6; macros 46.1; clk tree buffers 25.9
 026-power-trial,6_final,-2.855,-635.1,-0.109,0,0,1636719,development build of ba51e16 with the power changes; one repair round; power 119.5 mW before it and 122.5 after; setup and hold misses from the mclk FIFO flops named after their port (fixed in d60a155); mclk gates drive 16 flops with 552 ps of slew and 0.357 ns of spread (open)
-027-release-attempt,6_final,0.311,0.0,-0.004,0,0,1653620,clean clone of d082f53 (mclk tree of designed units); stopped in repair round 3 without a verdict; base_eco1: 123.1 mW; electrical and clocks pass; hold -0.004 ns at one SRAM data pin left inside the repair margin; one more round with c308c6b on base_eco2: slack 39 of 39, hold +0.005
+027-release-attempt,6_final,0.311,0.0,-0.004,0,0,1653620,"clean clone of d082f53 (mclk tree of designed units); stopped in repair round 3 without a verdict; base_eco1: 123.1 mW; electrical and clocks pass; hold -0.004 ns at one SRAM data pin left inside the repair margin; one more round with c308c6b on base_eco2: slack 39 of 39, hold +0.005"
 028-release,6_final,0.311,0.0,0.004,0,0,1653730,clean clone of ee202f7 on 14 threads; two repair rounds leave nothing to repair; A sign-off passing every check ended by 09:15 (drc still running); 123.1 mW summed from instances; B sign-off and both release runs not ended when recorded; clk leaf spread traced to north quadrants and gated leaves
 029-fill-boundary,6_final,0.000,0.0,-0.011,0,0,,clean clone of 60930e8 (fill boundary retimed clears) on 8 threads; 201 trim cells; sign-off extraction of base: setup met and hold -0.011 ns on 2 endpoints; repair round 1 (371 cells) crashed once (fixed in 0b39739); stopped at 01:30 in round 1 evaluation; probe sign-off of base: all ended checks pass but slack (hold) and antenna (1 net); 118.4 mW before repair
 030-fill-boundary-signoff,6_final,0.340,0.0,0.018,0,0,1649020,clean clone of 989f1f4 on a copy of run 029's build (stamps matched up to 6_final); two repair rounds leave nothing to repair; antenna net of run 029 mended by round 1; A SIGNOFF PASS 29 checks with 119.5 mW; B range ECO stopped on an antenna net (make signoff FAIL 6 of 11 steps); with 3485bd7 B steps rerun by hand: ECOs 1 and 12 spare cells; XOR empty; B sign-off passed every check but drc (not ended at landing)
+031-clean-checkout-signoff,6_final,0.340,0.0,0.018,0,0,1649020,clean clone of fdbc3b2 on a copy of run 030's build (stamps matched through the repair rounds and fill); make signoff FAIL 1 of 11 steps: A SIGNOFF PASS 29 checks as run 030; B layout equal to run 030's byte for byte; B sign-off passed every check but rtl (drc 3 of 3 included); rtl failed at 7186 s after a second read of the RTL and passed alone on the same files (7 of 7; 400 s); a B-only sign-off beside it was ended by lack of memory

@@ -47,7 +47,7 @@ had the stock tree, which missed the clock limits.
 | Pins | every interface on the south edge in the written order | 393 of 393 in order | unchanged |
 | Routing, DRC and LVS | no DRC, the kit's decks with the density rules, no waiver | `routing`, `antenna`, `drc` 3 of 3, `lvs` 11 of 11 | `routing`, `antenna`, `drc` 3 of 3, `lvs` 11 of 11 |
 | Static IR drop | within 3 % per rail | VDD 0.137 %, VSS 0.209 % | `ir` 2 of 2 |
-| Power | 133 mW or less on the workload, typical corner (`[[goal]]` on `power_mw`, release 1.2) | release 1.1: **148.4 mW**, 31.6 mW of it in the clock (run 021: 201.5 and 83.9 mW); the power changes in run 027 after one repair round: 123.1 mW; run 028 after two rounds: 123.1 mW (A, summed from sign-off's instance table), not signed off; run 030 (changed fill boundary): **119.5 mW**, A signed off, goal met | release 1.1: **148.5 mW** |
+| Power | 133 mW or less on the workload, typical corner (`[[goal]]` on `power_mw`, release 1.2) | release 1.1: **148.4 mW**, 31.6 mW of it in the clock (run 021: 201.5 and 83.9 mW); the power changes in run 027 after one repair round: 123.1 mW; run 028 after two rounds: 123.1 mW (A, summed from sign-off's instance table), not signed off; run 030 (changed fill boundary): **119.5 mW**, A signed off, goal met | release 1.1: **148.5 mW**; run 031: 119.5 mW, not signed off (`rtl`) |
 | Spare cells | at least 3 % of cell area, 150 um from every core point | 3.37 %, 126.3 um for every type | 12 of them used |
 | Scan | full scan, clock gating, 8 chains | 8 chains of 11,734 flops, each flushed in the routed netlist | each flushed in B's routed netlist |
 | Gate level | bench on both netlists, no unknown control output after reset | `gatesim` 24 of 24; four-state reset bench passes, SRAM ports idle in core reset | 24 of 24; reset bench passes |
@@ -111,10 +111,24 @@ antenna load (3485bd7, specification, section 13.1), B's steps of
 the rounding and 12 for the range flag, the base-layer XOR found 0 of 12
 layers different, B's gate-level benches and hand-off views passed, and B's
 sign-off passed every check but `drc`, which had not ended when the runs were
-stopped at 06:35. B of the changed RTL is therefore not signed off, one
-`make signoff` that ends `signoff: PASS` is still to run, and no release
-includes the change. `runs/signoff.csv` holds run 030's figures for A and
-release 1.1's for B.
+stopped at 06:35.
+
+Run 031 (`runs/031-clean-checkout-signoff.rst`) is `make signoff
+FLOW_CORES=8 SIGNOFF_JOBS=4` in a clean checkout of fdbc3b2 on a copy of run
+030's build folder. The stamps matched through the repair rounds and the
+fill, so it began at `scripts/signoff.sh`. A's sign-off gave SIGNOFF PASS,
+29 checks, with run 030's figures. B's metal ECOs wrote a database equal to
+run 030's byte for byte; the base-layer XOR, B's gate-level benches, hand-off
+views and power breakdown passed. B's sign-off passed every check but `rtl`,
+`drc` 3 of 3 among them, so `make signoff` ended `signoff: FAIL, 1 of 11
+steps failed`. Its `rtl` ended after 7,186 s on a second read of the RTL,
+with 1,865 registers said to differ and 357 registers of the RTL without a
+partner; the same check on the same files alone (`--only rtl`) passed 7 of
+7 in 400 s. Why the check took a second read inside the whole sign-off is not
+established. B of the changed RTL is therefore not signed off, one `make
+signoff` that ends `signoff: PASS` is still to run, and no release includes
+the change. `runs/signoff.csv` holds run 031's figures for A and B; B's were
+written by the failed run.
 
 Release 1.1, below, stays the signed-off release.
 
@@ -159,7 +173,10 @@ signoff` takes more than six hours from an empty build folder: run 029 took
 3 h 29 min to the routed database on eight threads, about 50 minutes of it in
 the detailed router's five antenna passes; in run 030 the two repair rounds
 took 1 h 19 min, A's sign-off 2 h 22 min, most of it in `drc`, and B's layout,
-which B's sign-off waits for, 1 h 18 min. The release runs come on top.
+which B's sign-off waits for, 1 h 18 min. The release runs come on top. A
+second sign-off beside those of `make signoff` does not fit the machine's
+48 GB: in run 031 one was ended for lack of memory while A's sign-off and
+B's metal ECOs ran.
 
 The fill boundary change leaves one weakness. At the first `clk` edge of a
 core reset the engine's flops still take the outputs of core flops that the
