@@ -1,5 +1,5 @@
 031 One ``make signoff`` of the changed fill boundary in a clean checkout
-========================================================================
+=========================================================================
 
 Run 031 is ``make signoff FLOW_CORES=8 SIGNOFF_JOBS=4`` in a fresh clone of
 commit fdbc3b2, started at 09:06:20. It is not a release run. Its ``build/``
