@@ -38,8 +38,9 @@ Step             Ended     Result
 ``power_b``      13:09     119.5 mW, 3 bad cases fail as they should
 ===============  ========  ================================================================
 
-B's layout took 1 h 45 min, against 60 min in run 030, because a second
-sign-off ran beside it for its first 38 minutes (section 4). Its range ECO
+B's layout took 1 h 45 min, against 60 min in run 030. A second sign-off,
+and after its end the ``drc`` decks that it had started, ran beside it
+throughout (section 4). Its range ECO
 took the same 11 cells as run 030's, its first antenna check found the same
 net, and the antenna load gave it the same xor2::
 
