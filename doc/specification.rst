@@ -895,8 +895,9 @@ layers different, and B's ``frozen``, ``equiv``, ``rtl``, ``lvs``,
 ``routing``, ``antenna``, ``slack`` and ``gatesim`` pass, with setup and hold
 as in A. B's recovery is lower than A's, +0.659 ns in ``func`` and +1.328 ns
 in ``shift`` at the slow corner, at the range flag's spare flop, whose reset
-comes through the xor2 223.5 um away. B's ``drc`` had not ended when the run
-was stopped, so B of run 030 is not signed off.
+comes through the xor2 223.5 um away. In run 032 the same ECOs wrote the
+same database byte for byte, and B passes sign-off with 30 checks, ``drc``
+and ``rtl`` among them, with 119.5 mW.
 
 The testbench and its reference model check B when given ``+stepping=b``, and
 A otherwise. In B the lerp rounds half up, and ``STATUS.RANGE`` is the sticky
@@ -1103,5 +1104,6 @@ The ``clk`` tree row holds its buffers, delay cells and clock gates. In run
 tree stage (``runs/028-release.rst``, section 6, gives the cause). Run 030's
 placement leaves them 0.43 ns apart, and its tree has 556 delay cells
 (1.5 mW). Sign-off passes A of run 030 with 119.5 mW, within the goal of
-133 mW (``make power``, ``runs/030-fill-boundary-signoff.rst``). Run 028's
+133 mW (``make power``, ``runs/030-fill-boundary-signoff.rst``), and B of
+run 032 with 119.5 mW (``runs/032-clean-checkout-signoff.rst``). Run 028's
 breakdown was not complete when its record was written.

@@ -32,3 +32,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 029-fill-boundary,6_final,0.000,0.0,-0.011,0,0,,clean clone of 60930e8 (fill boundary retimed clears) on 8 threads; 201 trim cells; sign-off extraction of base: setup met and hold -0.011 ns on 2 endpoints; repair round 1 (371 cells) crashed once (fixed in 0b39739); stopped at 01:30 in round 1 evaluation; probe sign-off of base: all ended checks pass but slack (hold) and antenna (1 net); 118.4 mW before repair
 030-fill-boundary-signoff,6_final,0.340,0.0,0.018,0,0,1649020,clean clone of 989f1f4 on a copy of run 029's build (stamps matched up to 6_final); two repair rounds leave nothing to repair; antenna net of run 029 mended by round 1; A SIGNOFF PASS 29 checks with 119.5 mW; B range ECO stopped on an antenna net (make signoff FAIL 6 of 11 steps); with 3485bd7 B steps rerun by hand: ECOs 1 and 12 spare cells; XOR empty; B sign-off passed every check but drc (not ended at landing)
 031-clean-checkout-signoff,6_final,0.340,0.0,0.018,0,0,1649020,clean clone of fdbc3b2 on a copy of run 030's build (stamps matched through the repair rounds and fill); make signoff FAIL 1 of 11 steps: A SIGNOFF PASS 29 checks as run 030; B layout equal to run 030's byte for byte; B sign-off passed every check but rtl (drc 3 of 3 included); rtl failed at 7186 s after a second read of the RTL and passed alone on the same files (7 of 7; 400 s); a B-only sign-off beside it was ended by lack of memory
+032-clean-checkout-signoff,6_final,0.340,0.0,0.018,0,0,1649020,clean clone of cd1904e on a copy of run 031's build (stamps matched through the repair rounds and fill); make signoff PASS 11 of 11 steps in 3 h 34 min; A SIGNOFF PASS 29 checks as runs 030 and 031; B layout equal to run 031's byte for byte (1 and 12 spare cells; XOR 0 of 12 layers); B SIGNOFF PASS 30 checks with rtl 7 of 7 and drc 3 of 3; 119.5 mW on both

@@ -47,7 +47,7 @@ had the stock tree, which missed the clock limits.
 | Pins | every interface on the south edge in the written order | 393 of 393 in order | unchanged |
 | Routing, DRC and LVS | no DRC, the kit's decks with the density rules, no waiver | `routing`, `antenna`, `drc` 3 of 3, `lvs` 11 of 11 | `routing`, `antenna`, `drc` 3 of 3, `lvs` 11 of 11 |
 | Static IR drop | within 3 % per rail | VDD 0.137 %, VSS 0.209 % | `ir` 2 of 2 |
-| Power | 133 mW or less on the workload, typical corner (`[[goal]]` on `power_mw`, release 1.2) | release 1.1: **148.4 mW**, 31.6 mW of it in the clock (run 021: 201.5 and 83.9 mW); the power changes in run 027 after one repair round: 123.1 mW; run 028 after two rounds: 123.1 mW (A, summed from sign-off's instance table), not signed off; run 030 (changed fill boundary): **119.5 mW**, A signed off, goal met | release 1.1: **148.5 mW**; run 031: 119.5 mW, not signed off (`rtl`) |
+| Power | 133 mW or less on the workload, typical corner (`[[goal]]` on `power_mw`, release 1.2) | release 1.1: **148.4 mW**, 31.6 mW of it in the clock (run 021: 201.5 and 83.9 mW); the power changes in run 027 after one repair round: 123.1 mW; run 028 after two rounds: 123.1 mW (A, summed from sign-off's instance table), not signed off; runs 030 and 032 (changed fill boundary): 119.5 mW, A signed off, goal met | release 1.1: **148.5 mW**; run 032: 119.5 mW, B signed off, goal met |
 | Spare cells | at least 3 % of cell area, 150 um from every core point | 3.37 %, 126.3 um for every type | 12 of them used |
 | Scan | full scan, clock gating, 8 chains | 8 chains of 11,734 flops, each flushed in the routed netlist | each flushed in B's routed netlist |
 | Gate level | bench on both netlists, no unknown control output after reset | `gatesim` 24 of 24; four-state reset bench passes, SRAM ports idle in core reset | 24 of 24; reset bench passes |
@@ -115,20 +115,26 @@ stopped at 06:35.
 
 Run 031 (`runs/031-clean-checkout-signoff.rst`) is `make signoff
 FLOW_CORES=8 SIGNOFF_JOBS=4` in a clean checkout of fdbc3b2 on a copy of run
-030's build folder. The stamps matched through the repair rounds and the
-fill, so it began at `scripts/signoff.sh`. A's sign-off gave SIGNOFF PASS,
-29 checks, with run 030's figures. B's metal ECOs wrote a database equal to
-run 030's byte for byte; the base-layer XOR, B's gate-level benches, hand-off
-views and power breakdown passed. B's sign-off passed every check but `rtl`,
-`drc` 3 of 3 among them, so `make signoff` ended `signoff: FAIL, 1 of 11
-steps failed`. Its `rtl` ended after 7,186 s on a second read of the RTL,
-with 1,865 registers said to differ and 357 registers of the RTL without a
-partner; the same check on the same files alone (`--only rtl`) passed 7 of
-7 in 400 s. Why the check took a second read inside the whole sign-off is not
-established. B of the changed RTL is therefore not signed off, one `make
-signoff` that ends `signoff: PASS` is still to run, and no release includes
-the change. `runs/signoff.csv` holds run 031's figures for A and B; B's were
-written by the failed run.
+030's build folder. A's sign-off passed, and B's passed every check but
+`rtl`, which ended after 7,186 s on a second read of the RTL and passed
+alone on the same files (`--only rtl`, 7 of 7 in 400 s); why the check took
+a second read inside the whole sign-off is not established.
+
+Run 032 (`runs/032-clean-checkout-signoff.rst`) is `make signoff
+FLOW_CORES=8 SIGNOFF_JOBS=6` in a clean checkout of cd1904e on a copy of run
+031's build folder, with nothing beside it. The stamps matched through the
+repair rounds and the fill, so it began at `scripts/signoff.sh`, and it
+ended `signoff: PASS, 11 of 11 steps` after 3 h 34 min. A (`base_eco2`) is
+signed off: SIGNOFF PASS, 29 checks, with setup +0.340 ns, hold +0.018 ns
+at the fast corner and 119.5 mW. B, cut from it by the two metal ECOs with 1
+and 12 spare cells and a database equal to runs 030's and 031's byte for
+byte, is signed off: SIGNOFF PASS, 30 checks, `rtl` 7 of 7 and `drc` 3 of 3
+among them, with A's setup and hold, recovery +0.659 ns in `func` at the
+slow corner, and 119.5 mW. The base-layer XOR found 0 of 12 layers
+different, and both steppings' layout checks, gate-level benches, hand-off
+views and power breakdowns passed. The release runs (`--release`) did not
+run, so no release includes the change. `runs/signoff.csv` holds run 032's
+figures for A and B, equal to run 031's.
 
 Release 1.1, below, stays the signed-off release.
 
